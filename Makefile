@@ -200,3 +200,4 @@ clean:
 	rm -rf $(BUILD_DIR)
 
 include verify.mk
+include $(sort $(wildcard scripts/*.mk))
