@@ -16,3 +16,10 @@ run_bench = $(1) +test=$(2) +period_ns=0.709 > $(3) 2>&1
 
 # $(1): file list, $(2): run name, $(3): log, $(4): seed
 run_four_state = $(FOUR_STATE_SIM) sim -f $(1) --top lut_engine_tb --seed $(4) +test=$(2) +period_ns=0.709 > $(3) 2>&1
+
+# A netlist runs from X on the kit's cell models, read as libraries, with their
+# timing left out, so every register starts unknown and only resets clear it.
+# $(1): file list, $(2): cell model files, $(3): bench top, $(4): log, $(5): seed,
+# $(6): parameters of the bench top (NAME=VALUE)
+run_four_state_netlist = $(FOUR_STATE_SIM) sim -nospecify --timescale 1ns/1ps --threads $(THREADS) \
+	$(foreach model,$(2),-v $(model)) -f $(1) --top $(3) $(foreach parameter,$(6),-G $(parameter)) --seed $(5) > $(4) 2>&1
