@@ -1,0 +1,29 @@
+# SCAN SHIFT SIMULATION
+
+VERILATOR ?= verilator
+SCAN_SHIFT_DIR := build/scan_shift
+SCAN_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_TILE_DIR := build/lut_tile$(if $(ROWS),-rows$(ROWS))
+
+# The scan flops and the clock gate have own models, which the kit's give way to.
+SCAN_SHIFT_TOOL := python3 scripts/scan_shift.py --models $(SCAN_CELL_DIR) \
+	--cell-model tb/scan/scan_cells.sv --cell-model tb/cells/icg_model.sv --cell-model $(SCAN_CELL_DIR)/dff.v \
+	--bench tb/scan/scan_shift_tb.sv --verilator $(VERILATOR)
+
+# The top shifts on scan_clk through its clock mux. Until it is routed, the
+# placed netlist can be given as SCAN_NETLIST.
+SCAN_NETLIST ?= $(BUILD_DIR)/detail_route.v
+lut_tile_SCAN_ARGS := --shift-clock clk
+lut_engine_SCAN_ARGS := --shift-clock scan_clk --hold test_mode=1 \
+	--netlist $(SCAN_TILE_DIR)/detail_route.v --block-record lut_tile=$(SCAN_TILE_DIR)/scan_chains.txt
+
+# Neither netlist is a prerequisite, so a missing one fails the check
+# instead of starting the layout.
+scan_shift:
+	$(SCAN_SHIFT_TOOL) --threads 4 --top $(LEVEL) --netlist $(SCAN_NETLIST) --record $(BUILD_DIR)/scan_chains.txt \
+		$($(LEVEL)_SCAN_ARGS) --out $(SCAN_SHIFT_DIR)/$(notdir $(BUILD_DIR))
+
+test_scan_shift:
+	@$(SCAN_SHIFT_TOOL) --threads 4 --out $(SCAN_SHIFT_DIR)/cases $(sort $(wildcard tests/cases/scan_*.v))
+
+.PHONY: scan_shift test_scan_shift
