@@ -36,8 +36,8 @@ test_ir_instances:
 	done
 	@echo "ir_instances: 2 passed, 0 failed"
 
-test: test_model test_check_floorplan test_ir_instances test_power_ratio bench
-	@echo "5 passed, 0 failed"
+test: test_model test_check_floorplan test_ir_instances test_power_ratio test_scan_shift test_four_state test_vt_share bench
+	@echo "8 passed, 0 failed"
 
 .PHONY: bench test_model test_ir_instances test
 
