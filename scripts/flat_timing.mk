@@ -1,0 +1,88 @@
+# FLAT TIMING
+
+# These targets always time the top with its tiles, whatever LEVEL says.
+FLAT_DIR := build/flat_timing
+FLAT_TOP := build/lut_engine
+FLAT_TILE := build/lut_tile
+FLAT_CORNERS := SS FF
+FLAT_MODE_SDC := constraints/lut_engine_func.sdc
+FLAT_CASE := late_tile_clock
+
+# Until the top is routed, its global routes stand in with estimated
+# parasitics, and the result can only be incomplete.
+ifneq ($(wildcard $(FLAT_TOP)/detail_route.v),)
+FLAT_STAGE := detail_route
+FLAT_TOP_NETLIST := $(FLAT_TOP)/detail_route.v
+FLAT_TOP_SPEF := $(FLAT_TOP)/detail_route.spef
+FLAT_ESTIMATE :=
+else
+FLAT_STAGE := global_route
+FLAT_TOP_NETLIST := $(FLAT_DIR)/global_route.v
+FLAT_TOP_SPEF := $(FLAT_DIR)/global_route.spef
+FLAT_ESTIMATE := $(FLAT_TOP_NETLIST)
+endif
+
+FLAT_RUNS := $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(corner)/figures.tsv)
+FLAT_CASE_RUNS := $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(FLAT_CASE)/$(corner)/figures.tsv)
+FLAT_TARGETS := $(FLAT_RUNS) $(FLAT_CASE_RUNS) $(FLAT_DIR)/global_route.stamp $(FLAT_DIR)/global_route.v \
+	$(FLAT_DIR)/global_route.spef
+
+$(FLAT_TARGETS): LEVEL = lut_engine
+$(FLAT_TARGETS): THREADS = 4
+$(FLAT_TARGETS): LOG_DIR = $(FLAT_DIR)/logs
+
+# ESTIMATED TOP
+
+$(FLAT_DIR)/global_route.stamp: FORCE
+	$(call stamp,$(FLAT_TOP)/global_route.odb $(FLAT_TILE)/views/lut_tile.lef scripts/flat_timing.tcl flow/setup.tcl,flat estimate)
+
+$(FLAT_DIR)/global_route.v $(FLAT_DIR)/global_route.spef: BUILD_DIR = $(FLAT_DIR)
+$(FLAT_DIR)/global_route.v $(FLAT_DIR)/global_route.spef &: $(FLAT_DIR)/global_route.stamp
+	FLAT_STEP=estimate TOP_DATABASE=$(FLAT_TOP)/global_route.odb \
+	TOP_NETLIST=$(FLAT_DIR)/global_route.v TOP_SPEF=$(FLAT_DIR)/global_route.spef \
+	TILE_LEF=$(FLAT_TILE)/views/lut_tile.lef TILE_LIB=$(FLAT_TILE)/views/lut_tile_SS.lib \
+	$(call run_layout,scripts/flat_timing.tcl,$(LOG_DIR)/estimate.log)
+
+# ONE CORNER
+
+# $(1): corner, $(2): extra constraints of a test case, or nothing
+define flat_corner
+	@mkdir -p $(@D)
+	rm -f $@
+	FLAT_STEP=time CORNER=$(1) TOP_STAGE=$(FLAT_STAGE) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+	TILE_NETLIST=$(FLAT_TILE)/detail_route.v TILE_SPEF=$(FLAT_TILE)/detail_route.spef \
+	MODE_SDC=$(FLAT_MODE_SDC) CASE_SDC=$(2) \
+	$(call run_layout,scripts/flat_timing.tcl,$(@D)/flat_timing.log)
+endef
+
+$(FLAT_RUNS) $(FLAT_CASE_RUNS): BUILD_DIR = $(@D)
+
+$(FLAT_DIR)/%/figures.tsv: $(FLAT_ESTIMATE) FORCE
+	$(call flat_corner,$*)
+
+$(FLAT_DIR)/$(FLAT_CASE)/%/figures.tsv: $(FLAT_ESTIMATE) FORCE
+	$(call flat_corner,$*,tests/cases/flat_$(FLAT_CASE).sdc)
+
+# VERDICT
+
+# A corner that fails to run leaves no figures, and the verdict then fails
+# on it, so the corners are run with -k and the verdict always follows.
+flat_timing:
+	-@$(MAKE) --no-print-directory -k $(FLAT_RUNS)
+	@mkdir -p $(FLAT_DIR)
+	@python3 scripts/flat_timing.py $(FLAT_DIR) > $(FLAT_DIR)/summary.txt; status=$$?; \
+		cat $(FLAT_DIR)/summary.txt; exit $$status
+
+# Tile 5's clock arrives 40 ps late in the case. Both verdicts are kept, and
+# the test passes when the case fails, with tile 5's boundary pairs moved by
+# 40 ps and no other tile's. It needs the routed tile and the top's
+# global-route or routed database.
+test_flat_timing:
+	-@$(MAKE) --no-print-directory -k $(FLAT_RUNS) $(FLAT_CASE_RUNS)
+	@mkdir -p $(FLAT_DIR)/$(FLAT_CASE)
+	@python3 scripts/flat_timing.py $(FLAT_DIR) > $(FLAT_DIR)/summary.txt || true
+	@python3 scripts/flat_timing.py $(FLAT_DIR)/$(FLAT_CASE) > $(FLAT_DIR)/$(FLAT_CASE)/summary.txt || true
+	@tail -n 1 $(FLAT_DIR)/summary.txt $(FLAT_DIR)/$(FLAT_CASE)/summary.txt
+	@python3 scripts/flat_timing.py --baseline $(FLAT_DIR) --late-tile 5 --late-ps 40 $(FLAT_DIR)/$(FLAT_CASE)
+
+.PHONY: flat_timing test_flat_timing
