@@ -104,3 +104,39 @@ proc move_into_bands {} {
     }
     puts "moved $moved cells to the edge of their band"
 }
+
+# Cells that the steps add (port, repair, hold and clock buffers) belong to no
+# group, and the legalizer keeps every region's rows for its own members, so
+# it pushed such a cell out of the region it stood in, up to 250 um away.
+# Before each legalization a new cell joins the region under its centre.
+proc join_regions {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach region [$block getRegions] {
+        set groups [$region getGroups]
+        if {[llength $groups] == 0} {
+            continue
+        }
+        foreach box [$region getBoundaries] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [lindex $groups 0]]
+        }
+    }
+    set joined 0
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+            continue
+        }
+        set cell [$inst getBBox]
+        set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
+        set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
+        foreach box $boxes {
+            lassign $box x0 y0 x1 y1 group
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                $group addInst $inst
+                incr joined
+                break
+            }
+        }
+    }
+    puts "joined $joined new cells to the region they stand in"
+}

@@ -14,6 +14,7 @@ repair_design
 # LEGALIZATION
 
 move_into_bands
+join_regions
 detailed_placement
 
 # TIMING REPAIR
@@ -27,6 +28,7 @@ foreach round {1 2} {
     estimate_parasitics -placement
     repair_timing -setup
     move_into_bands
+    join_regions
     detailed_placement
 }
 optimize_mirroring
