@@ -41,8 +41,10 @@ foreach box $env(BLACKBOXES) {
 read_rtl {*}$options {*}$env(RTL_FILES)
 read_sdc -read_dir /opt/signoff $env(SDC_FILE)
 
-# Instantiated clock gates stay as written, even where an enable is constant.
+# Instantiated clock gates stay as written, even where an enable is constant,
+# and so do the clock muxes' select cells.
 set_dont_touch [get_cells -hierarchical *u_icg]
+set_dont_touch [get_cells -quiet -hierarchical {*clock_mux.u_select *clock_mux.u_sel_inv}]
 
 # BUILD
 
