@@ -3,7 +3,7 @@ include tools/sim.mk
 # BENCH
 
 BENCH_RUNS := sustained virus planes stalls extremes drain_stall late_act apb reset_core reset_apb reset_both scan_clock
-BENCH_FILES := tb/cells/icg_model.sv $(lut_engine_RTL) rtl/lut_pe.sv rtl/lut_acc.sv tb/lut_engine_tb.sv
+BENCH_FILES := tb/cells/icg_model.sv tb/cells/clock_mux_cells.sv $(lut_engine_RTL) rtl/lut_pe.sv rtl/lut_acc.sv tb/lut_engine_tb.sv
 BENCH_DIR := build/bench_make
 
 $(BENCH_DIR)/bench.stamp: FORCE

@@ -24,6 +24,10 @@ if {[info exists ::env(TILE_LIB)] && $::env(TILE_LIB) ne ""} {
 read_verilog $netlist
 link_design lut_engine
 
+# The clock muxes' select cells must stay an AND-OR, which case analysis on
+# test_mode can close, so no step resizes, clones or rebuilds them.
+set_dont_touch [get_cells {*clock_mux.u_select *clock_mux.u_sel_inv}]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tile_master [[ord::get_db] findMaster lut_tile]
