@@ -23,7 +23,11 @@ set tap_distance 25
 
 # Over the tiles the top routes on M7 alone; M8 and M9 carry only power.
 set signal_layers M2-M7
-set clock_layers M4-M7
+# The clock goes on M6 and M7 alone, the two layers of least resistance, so
+# the tree built on M6 values keeps its balance once routed. On M4 to M7 the
+# routed tree came out 80 ps later, and its branches to the south band 40 ps
+# later again.
+set clock_layers M6-M7
 
 # SCAN
 
@@ -53,11 +57,18 @@ set placement_seed 1
 # horizontal layers are M4 and M6.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_wire_layer M6                ;# estimate layer of the tree's wires
-
-# Unbounded, the tree builder spends skew on data paths and spread the core
-# tree over 600 ps. The bound counts the tiles' insertion delay.
-set clock_max_skew 30                  ;# ps
+set scan_delay_cell BUFx4_ASAP7_75t_L  ;# delay chain into the APB tree in shift
+set scan_clock_match 20                ;# ps left between the trees in shift
 
 # TIMING REPAIR
 
 set hold_margin 8                      ;# ps above the 8 ps of hold uncertainty
+
+# Each index and drain bit crosses from register to register with almost no
+# logic between, so the top takes about one hold buffer a register; the
+# repair's default cap of a fifth of the cells stopped it halfway.
+set hold_buffer_percent 50
+
+# FILL
+
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

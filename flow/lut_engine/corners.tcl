@@ -28,7 +28,7 @@ define_scene ff -liberty $fast_names
 
 # Figures of both corners, then the worst paths, the clock arrival at the
 # tile pins against the registers, and the limits.
-proc write_top_report {stage {extra {}}} {
+proc write_stage_report {stage {extra {}}} {
     global build tile_master
     file mkdir $build/reports
     set report $build/reports/$stage.txt

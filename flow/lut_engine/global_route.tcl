@@ -14,11 +14,17 @@ puts $route_log
 regexp -line {^Total\s+(\d+)\s+(\d+)\s+([\d.]+)%\s+(\d+) /\s+(\d+) /\s+(\d+)} $route_log -> resource demand usage overflow_h overflow_v overflow
 estimate_parasitics -global_routing
 
+# The port budgets count from the register nearest the mean clock arrival,
+# which the routes move, so the constraints are read again on them.
+read_sdc $sdc_file
+estimate_parasitics -global_routing
+
 # TIMING REPAIR
 
 global_route -start_incremental
-repair_timing -setup -hold -hold_margin $hold_margin
+repair_timing -setup -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 move_into_bands
+join_regions
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
@@ -26,4 +32,4 @@ global_route -end_incremental
 save_stage global_route
 
 estimate_parasitics -global_routing
-write_top_report global_route [list overflow $overflow routing_usage_pct $usage]
+write_stage_report global_route [list overflow $overflow routing_usage_pct $usage]
