@@ -102,10 +102,10 @@ PYTHON_EXE ?= python3
 GDS_FILE := $(BUILD_DIR)/$(LEVEL).gds
 
 $(BUILD_DIR)/gds.stamp: $(BUILD_DIR)/fill.odb FORCE
-	$(call stamp,$(BUILD_DIR)/fill.def flow/gds.py,$(LEVEL))
+	$(call stamp,$(BUILD_DIR)/fill.def flow/gds.py $(BLOCK_LEFS) $(BLOCK_GDS),$(LEVEL))
 
 $(GDS_FILE): $(BUILD_DIR)/gds.stamp
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/fill.def $@ $(BUILD_DIR)/reports/$(LEVEL).png \
+	FLOW_HOME=$(FLOW_HOME) BLOCK_LEFS="$(BLOCK_LEFS)" BLOCK_GDS="$(BLOCK_GDS)" $(PYTHON_EXE) flow/gds.py $(BUILD_DIR)/fill.def $@ $(BUILD_DIR)/reports/$(LEVEL).png \
 		> $(LOG_DIR)/gds.log 2>&1 || { tail -20 $(LOG_DIR)/gds.log; exit 1; }
 	@tail -3 $(LOG_DIR)/gds.log
 

@@ -20,6 +20,11 @@ lefdef.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] +
     os.path.join(platform, "lef", f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("L", "R", "SL")
 ]
 
+# A hardened block comes in by its abstract and is filled from its own stream.
+block_lefs = os.environ.get("BLOCK_LEFS", "").split()
+block_streams = os.environ.get("BLOCK_GDS", "").split()
+lefdef.lef_files = list(lefdef.lef_files) + block_lefs
+
 # Cells come in as empty shells, which the cell libraries' GDS then fill, so
 # the stream holds every cell once, as instances of the kit's own layout.
 lefdef.macro_resolution_mode = 2
@@ -33,6 +38,10 @@ used = {layout.cell(index).name for index in top.called_cells()}
 
 for vt in ("L", "R", "SL"):
     layout.read(os.path.join(platform, "gds", f"asap7sc7p5t_28_{vt}_220121a.gds"))
+block_options = db.LoadLayoutOptions()
+block_options.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+for stream in block_streams:
+    layout.read(stream, block_options)
 
 # CHECKS
 

@@ -14,6 +14,10 @@ TILE_LIB := $(wildcard $(TILE_VIEWS)/lut_tile_SS.lib)
 TILE_LIB_FAST := $(wildcard $(TILE_VIEWS)/lut_tile_FF.lib)
 export TILE_LEF TILE_LIB TILE_LIB_FAST
 
+# The top's stream takes the tile from the tile's own.
+BLOCK_LEFS := $(TILE_LEF)
+BLOCK_GDS := $(TILE_BUILD)/lut_tile.gds
+
 # The views enter every stage stamp, so new views rerun the layout, and so
 # do the band procedure and the corners that several of the top's stages share.
 LAYOUT_INPUTS += $(TILE_LEF) $(TILE_LIB) $(TILE_LIB_FAST) flow/lut_engine/bands.tcl flow/lut_engine/corners.tcl

@@ -1,0 +1,20 @@
+source flow/setup.tcl
+source flow/lut_engine/corners.tcl
+
+set clock_tree_built 1
+open_stage detail_route
+
+# FILL CELLS
+
+# Plain fillers only: a decap cell's M1 shapes, placed after routing, can break
+# spacing to the wires beside it.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+save_stage fill
+
+# FINAL TIMING
+
+read_spef $build/detail_route.spef
+write_stage_report fill
