@@ -344,7 +344,7 @@ module lut_engine_tb;
   } job_t;
 
   typedef enum int {ACT_UNIFORM, ACT_LAYER, ACT_EXTREME} act_kind_e;
-  typedef enum int {IDX_UNIFORM, IDX_WEIGHTS} idx_kind_e;
+  typedef enum int {IDX_UNIFORM, IDX_WEIGHTS, IDX_TOGGLE} idx_kind_e;
 
   logic [63:0] stage_act[$];
   logic [IDX_WIDTH-1:0] stage_idx[$];
@@ -449,6 +449,7 @@ module lut_engine_tb;
     logic [3:0] sigma;
     logic [3:0] plane_nibbles [4][POSITIONS];
     logic [IDX_WIDTH-1:0] beats [4 * SLOTS];
+    logic [IDX_WIDTH-1:0] base;
 
     stage_act.delete();
     stage_idx.delete();
@@ -456,6 +457,17 @@ module lut_engine_tb;
       for (int i = 0; i < 8; i++)
         act_beat[8 * i +: 8] = draw_activation(act_kind);
       stage_act.push_back(act_beat);
+    end
+
+    // Every beat inverts the one before, from a random beat at the start of
+    // each K-step, so every PE index changes on every beat.
+    if (idx_kind == IDX_TOGGLE) begin
+      for (int k = 0; k < ksteps; k++) begin
+        base = random_idx_beat();
+        for (int n = 0; n < SLOTS * planes; n++)
+          stage_idx.push_back(n % 2 == 1 ? ~base : base);
+      end
+      return;
     end
 
     if (idx_kind == IDX_UNIFORM) begin
@@ -1178,7 +1190,7 @@ module lut_engine_tb;
     act_fill = 1'b1;
     idx_fill = 1'b1;
     check_index_flow = 1'b1;
-    run_job(1, 16, 16, ACT_UNIFORM, IDX_UNIFORM);
+    run_job(1, 16, 16, ACT_UNIFORM, IDX_TOGGLE);
     check_result_timing(1, 16, 16);
     percent = 100 * job_idx_seen / index_span();
     $display("FIGURE throughput_pct %0d", percent);
