@@ -84,5 +84,6 @@ view.max_hier()
 view.zoom_fit()
 # A small picture for the README is made with IMAGE_WIDTH=200.
 width = int(os.environ.get("IMAGE_WIDTH", "900"))
-view.save_image(image_file, width, width * 26 // 9)
+outline = top.dbbox()
+view.save_image(image_file, width, max(1, round(width * outline.height() / outline.width())))
 print(f"wrote {image_file}")

@@ -108,9 +108,15 @@ proc move_into_bands {} {
 # Cells that the steps add (port, repair, hold and clock buffers) belong to no
 # group, and the legalizer keeps every region's rows for its own members, so
 # it pushed such a cell out of the region it stood in, up to 250 um away.
-# Before each legalization a new cell joins the region under its centre.
+# Before each legalization a new gate joins its cones' region, and any cell
+# still free joins the region under its centre.
 proc join_regions {} {
     set block [ord::get_db_block]
+    set by_cones 0
+    dict for {name count} [join_cones] {
+        incr by_cones $count
+    }
+    puts "joined $by_cones new gates to the region of their cones"
     set boxes {}
     foreach region [$block getRegions] {
         set groups [$region getGroups]
@@ -139,4 +145,129 @@ proc join_regions {} {
         }
     }
     puts "joined $joined new cells to the region they stand in"
+}
+
+# The logic between registers has no name to go by, and left free the placer
+# spread it over both bands. A gate joins a region when every grouped
+# register that its fan-out cone reaches lies in that one region, or, where
+# it feeds none, every one in its fan-in cone. Nets wider than a FIFO's
+# select (resets, scan enable, clocks) carry no membership. Gates that feed
+# several regions stay free, and placement keeps them in a band of their own.
+# Repair builds new gates as well, so this runs again before each
+# legalization. Returns the gates that joined, by region.
+proc is_gate {inst} {
+    return [expr {[$inst getGroup] eq "NULL" && [[$inst getMaster] getType] eq "CORE"
+                  && [$inst findITerm CLK] eq "NULL"}]
+}
+
+# A tile pin counts as a register of the region at its edge: the index
+# slice above the tile or the drain capture below it.
+proc edge_of {iterm tile_middle} {
+    regexp {g_tile\\?\[(\d)\\?\]} [[$iterm getInst] getName] -> t
+    return [expr {[[$iterm getBBox] yMin] > $tile_middle ? "index_slice_$t" : "drain_capture_$t"}]
+}
+
+proc reach {cones_name inst group} {
+    upvar $cones_name cones
+    if {[dict exists $cones $inst] && $group in [dict get $cones $inst]} {
+        return 0
+    }
+    dict lappend cones $inst $group
+    return 1
+}
+
+proc group_name {iterm tile_middle} {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        return [edge_of $iterm $tile_middle]
+    }
+    set group [$inst getGroup]
+    return [expr {$group eq "NULL" ? "NULL" : [$group getName]}]
+}
+
+proc join_cones {} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            set tile_middle [expr {([[$inst getBBox] yMin] + [[$inst getBBox] yMax]) / 2}]
+        }
+    }
+
+    set links {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] > 200} {
+            continue
+        }
+        set driver NULL
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } else {
+                lappend loads $iterm
+            }
+        }
+        if {$driver ne "NULL" && [llength $loads]} {
+            lappend links [list $driver $loads]
+        }
+    }
+
+    set fan_in {}
+    set fan_out {}
+    for {set pass 0} {$pass < 40} {incr pass} {
+        set changed 0
+        foreach link $links {
+            lassign $link driver_pin load_pins
+            set driver [$driver_pin getInst]
+            set driver_group [group_name $driver_pin $tile_middle]
+            foreach load_pin $load_pins {
+                set load [$load_pin getInst]
+                set load_group [group_name $load_pin $tile_middle]
+                if {[is_gate $driver]} {
+                    if {$load_group ne "NULL"} {
+                        incr changed [reach fan_out $driver $load_group]
+                    } elseif {[dict exists $fan_out $load]} {
+                        foreach group [dict get $fan_out $load] {
+                            incr changed [reach fan_out $driver $group]
+                        }
+                    }
+                }
+                if {[is_gate $load]} {
+                    if {$driver_group ne "NULL"} {
+                        incr changed [reach fan_in $load $driver_group]
+                    } elseif {[dict exists $fan_in $driver]} {
+                        foreach group [dict get $fan_in $driver] {
+                            incr changed [reach fan_in $load $group]
+                        }
+                    }
+                }
+            }
+        }
+        if {$changed == 0} {
+            break
+        }
+    }
+
+    set group_of {}
+    foreach group [$block getGroups] {
+        dict set group_of [$group getName] $group
+    }
+    set joined {}
+    foreach inst [$block getInsts] {
+        if {![is_gate $inst]} {
+            continue
+        }
+        if {[dict exists $fan_out $inst]} {
+            set reached [dict get $fan_out $inst]
+        } elseif {[dict exists $fan_in $inst]} {
+            set reached [dict get $fan_in $inst]
+        } else {
+            continue
+        }
+        if {[llength $reached] == 1} {
+            [dict get $group_of $reached] addInst $inst
+            dict incr joined $reached
+        }
+    }
+    return $joined
 }

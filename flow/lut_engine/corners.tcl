@@ -26,6 +26,8 @@ define_scene ff -liberty $fast_names
 
 # STAGE REPORT
 
+file mkdir $build/reports
+
 # Figures of both corners, then the worst paths, the clock arrival at the
 # tile pins against the registers, and the limits.
 proc write_stage_report {stage {extra {}}} {

@@ -4,6 +4,18 @@ source flow/lut_engine/corners.tcl
 set clock_tree_built 1
 open_stage detail_route
 
+# PLACEMENT REGIONS
+
+# The bands' regions and groups served placement only. OpenROAD's placement
+# check stops on them with an index error, so the final layout goes without.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+    odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+    odb::dbRegion_destroy $region
+}
+
 # FILL CELLS
 
 # Plain fillers only: a decap cell's M1 shapes, placed after routing, can break

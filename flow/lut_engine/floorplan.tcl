@@ -4,6 +4,7 @@ set netlist [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "$build/synt
 set tile_lef [expr {[info exists ::env(TILE_LEF)] ? $::env(TILE_LEF) : "$build/lut_tile_standin.lef"}]
 
 set_thread_count $::env(THREADS)
+source flow/lut_engine/bands.tcl
 
 # DESIGN
 
@@ -187,118 +188,10 @@ foreach inst [$block getInsts] {
     dict incr members $group
 }
 
-# The logic between registers has no name to go by, and left free the placer
-# spread it over both bands. A gate joins a region when every grouped
-# register that its fan-out cone reaches lies in that one region, or, where
-# it feeds none, every one in its fan-in cone. Nets wider than a FIFO's
-# select (resets, scan enable, clocks) carry no membership. Gates that feed
-# several regions stay free, and placement keeps them in a band of their own
+# The logic between registers joins the regions by its cones
 # (flow/lut_engine/bands.tcl).
-proc is_gate {inst} {
-    return [expr {[$inst getGroup] eq "NULL" && [[$inst getMaster] getType] eq "CORE"
-                  && [$inst findITerm CLK] eq "NULL"}]
-}
-
-# A tile pin counts as a register of the region at its edge: the index
-# slice above the tile or the drain capture below it.
-set tile_middle [um [expr {$tile_y + $tile_height / 2}]]
-proc edge_of {iterm} {
-    regexp {g_tile\\?\[(\d)\\?\]} [[$iterm getInst] getName] -> t
-    return [expr {[[$iterm getBBox] yMin] > $::tile_middle ? "index_slice_$t" : "drain_capture_$t"}]
-}
-
-set links {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL" || [$net getITermCount] > 200} {
-        continue
-    }
-    set driver NULL
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } else {
-            lappend loads $iterm
-        }
-    }
-    if {$driver ne "NULL" && [llength $loads]} {
-        lappend links [list $driver $loads]
-    }
-}
-
-set fan_in {}
-set fan_out {}
-proc reach {cones inst group} {
-    upvar $cones cone
-    if {[dict exists $cone $inst] && $group in [dict get $cone $inst]} {
-        return 0
-    }
-    dict lappend cone $inst $group
-    return 1
-}
-for {set pass 0} {$pass < 40} {incr pass} {
-    set changed 0
-    foreach link $links {
-        lassign $link driver_pin load_pins
-        set driver [$driver_pin getInst]
-        set driver_group [$driver getGroup]
-        if {[[$driver getMaster] getType] eq "BLOCK"} {
-            set driver_group [edge_of $driver_pin]
-        } elseif {$driver_group ne "NULL"} {
-            set driver_group [$driver_group getName]
-        }
-        foreach load_pin $load_pins {
-            set load [$load_pin getInst]
-            set load_group [$load getGroup]
-            if {[[$load getMaster] getType] eq "BLOCK"} {
-                set load_group [edge_of $load_pin]
-            } elseif {$load_group ne "NULL"} {
-                set load_group [$load_group getName]
-            }
-            if {[is_gate $driver]} {
-                if {$load_group ne "NULL"} {
-                    incr changed [reach fan_out $driver $load_group]
-                } elseif {[dict exists $fan_out $load]} {
-                    foreach group [dict get $fan_out $load] {
-                        incr changed [reach fan_out $driver $group]
-                    }
-                }
-            }
-            if {[is_gate $load]} {
-                if {$driver_group ne "NULL"} {
-                    incr changed [reach fan_in $load $driver_group]
-                } elseif {[dict exists $fan_in $driver]} {
-                    foreach group [dict get $fan_in $driver] {
-                        incr changed [reach fan_in $load $group]
-                    }
-                }
-            }
-        }
-    }
-    if {$changed == 0} {
-        break
-    }
-}
-
-set group_of {}
-foreach group [$block getGroups] {
-    dict set group_of [$group getName] $group
-}
-foreach inst [$block getInsts] {
-    if {![is_gate $inst]} {
-        continue
-    }
-    if {[dict exists $fan_out $inst]} {
-        set reached [dict get $fan_out $inst]
-    } elseif {[dict exists $fan_in $inst]} {
-        set reached [dict get $fan_in $inst]
-    } else {
-        continue
-    }
-    if {[llength $reached] == 1} {
-        [dict get $group_of $reached] addInst $inst
-        dict incr members $reached
-    }
+dict for {name count} [join_cones] {
+    dict incr members $name $count
 }
 
 foreach entry $regions {

@@ -72,9 +72,10 @@ add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing $mesh_spacing -pi
 # VIAS
 
 # Stock via arrays break the deck's cut spacing above M6: V6 at 0.078 um and
-# V8 at 0.114 um.
+# V8 at 0.114 um. That holds for the stacks from the rails to M7 as well,
+# whose stock V6 cuts stood 34 nm apart against the 45 nm rule.
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
