@@ -15,7 +15,10 @@ source constraints/lut_engine.sdc
 # scan_en is, so scan_in reaches tile 0 from scan_clk and every tile's scan
 # pins are reached across clk and scan_clk. None of it is used while scan_en is
 # low. Each such path is bounded by the scan period with no hold check, as the
-# other crossings are.
+# other crossings are. The hold exception holds inside clk as well, because
+# each tile scan_in pin feeds only the SI input of the first flop of its chain,
+# whose SE is scan_en, held at 0 here. The shift mode times the same pins for
+# hold with scan_en at 1.
 set tile_scan_in [get_pins g_tile*/scan_in*]
 set_max_delay -ignore_clock_latency 10000 -to $tile_scan_in
 set_false_path -hold -to $tile_scan_in

@@ -42,4 +42,14 @@ $(BUILD_DIR)/reports/top_timing.txt: $(BUILD_DIR)/top_timing.stamp
 
 top_timing: $(BUILD_DIR)/reports/top_timing.txt
 
+# SIGN-OFF POWER SOURCES
+
+# Sign-off feeds each rail where its M9 straps cross its own bump pads. The
+# list follows the grid, so it is written again from the top's grid and
+# committed with the configuration.
+.PHONY: power_sources
+
+power_sources: $(BUILD_DIR)/pdn.odb
+	python3 flow/lut_engine/bump_sources.py $(BUILD_DIR)/pdn.def --toml signoff/lut_engine_sources.toml
+
 endif

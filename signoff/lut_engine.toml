@@ -1,9 +1,10 @@
-include = "signoff/lut_engine.limits.toml"
+include = ["signoff/lut_engine.limits.toml", "signoff/lut_engine_sources.toml"]
 design = "designs/lut_engine.json"
 
 [files]
 synth = "build/lut_engine/synth.v"
-def = "build/lut_engine/detail_place.def"
+def = "build/lut_engine/fill.def"
+gds = "build/lut_engine/lut_engine.gds"
 
 # The hardened tile, by the views its own flow writes.
 [[macro]]
@@ -73,3 +74,57 @@ workload = "virus"
 workload = "test=$workload"
 from_ns = "index_start_ns"
 to_ns = "index_end_ns"
+
+# STRUCTURE
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "lockup latch where chain 7 passes from the core tree to the APB tree; it is transparent while its clock is low and carries shift data only"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pprot*", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "the engine ignores APB protection, and every writable field lies in bits 15:0 (interface, APB registers)"
+
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.meta", "u_cfg_cdc.u_core_reset_view.meta"]
+reason = "core reset pin, synchronized in the core and, for the APB side's view of it, in the APB domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_rst_n"]
+to = ["u_apb_reset.u_sync.meta"]
+reason = "APB reset pin, synchronized in the APB domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.req", "u_cfg_cdc.ack"]
+reason = "four-phase request and acknowledge of the configuration handshake, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.access_addr", "u_cfg_cdc.access_write", "u_cfg_cdc.access_strb", "u_cfg_cdc.access_wdata"]
+reason = "the access is held from before the request rises until the acknowledge is seen, and the core reads it only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.rdata_hold", "u_cfg_cdc.error_hold"]
+reason = "read data and error are held from before the acknowledge rises until the next request, and the APB side reads them only after its synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+reason = "scan_in feeds the chains only; in function mode scan_en = 0 and no register takes it"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["*"]
+to = ["scan_out"]
+reason = "scan_out carries the chains' ends, which only shift mode uses, with scan_clk on every register"

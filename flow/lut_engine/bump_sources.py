@@ -69,7 +69,7 @@ def main():
     parser.add_argument("--step", type=float, default=5.0,
                         help="spacing of points along each crossing, um")
     parser.add_argument("--toml", required=True, help="sources for the [power] table")
-    parser.add_argument("--vsrc", required=True, help="prefix of the IR solver's source files")
+    parser.add_argument("--vsrc", help="prefix of the IR solver's source files")
     parser.add_argument("--supply", type=float, default=0.70, help="V")
     args = parser.parse_args()
 
@@ -80,11 +80,12 @@ def main():
             sys.exit(f"{net}: no M9 strap crosses a {net} pad")
 
     with open(args.toml, "w") as out:
+        out.write(f"# Written by flow/lut_engine/bump_sources.py from {args.def_file}.\n")
         out.write("[power]\n")
         for net in ("VDD", "VSS"):
             rows = ", ".join(f'["M9", {x:.3f}, {y:.3f}]' for x, y in points[net])
             out.write(f"sources.{net} = [{rows}]\n")
-    for net, volts in (("VDD", args.supply), ("VSS", 0.0)):
+    for net, volts in (("VDD", args.supply), ("VSS", 0.0)) if args.vsrc else ():
         with open(f"{args.vsrc}{net}.vsrc", "w") as out:
             for x, y in points[net]:
                 out.write(f"{x:.3f},{y:.3f},1.0,{volts}\n")
