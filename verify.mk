@@ -36,10 +36,16 @@ test_ir_instances:
 	done
 	@echo "ir_instances: 2 passed, 0 failed"
 
+# Both levels' drops come from sign-off's own voltage reports at virus power.
+ir_instances:
+	python3 scripts/ir_instances.py --vdd build/signoff/lut_engine/ir/VDD.voltage.csv \
+		--vss build/signoff/lut_engine/ir/VSS.voltage.csv --tile-vdd build/signoff/lut_tile/ir/VDD.voltage.csv \
+		--tile-vss build/signoff/lut_tile/ir/VSS.voltage.csv --supply 0.70
+
 test: test_model test_check_floorplan test_ir_instances test_power_ratio test_scan_shift test_four_state test_vt_share bench
 	@echo "8 passed, 0 failed"
 
-.PHONY: bench test_model test_ir_instances test
+.PHONY: bench test_model test_ir_instances ir_instances test
 
 # POWER RATIO
 

@@ -62,6 +62,31 @@ def pin_voltages(path):
     return tiles
 
 
+def worst_drop(path, net, supply):
+    """The worst drop in mV over every pin of a level's own voltage report."""
+    try:
+        handle = open(path, newline="")
+    except OSError as error:
+        raise InputError(f"{path}: {error.strerror}")
+    with handle:
+        rows = csv.reader(handle)
+        header = next(rows, None)
+        if header is None:
+            raise InputError(f"{path}: empty")
+        voltage_column = column(header, "voltage")
+        voltages = []
+        for number, row in enumerate(rows, start=2):
+            if not row:
+                continue
+            try:
+                voltages.append(float(row[voltage_column]))
+            except (ValueError, IndexError):
+                raise InputError(f"{path}:{number}: no voltage")
+    if not voltages:
+        raise InputError(f"{path}: no pins")
+    return (supply - min(voltages)) * 1e3 if net == "VDD" else max(voltages) * 1e3
+
+
 def tile_drops(entries):
     drops = {}
     for entry in entries:
@@ -86,6 +111,8 @@ def main():
     parser.add_argument("--vss", required=True, help="per-pin voltages of VSS at virus power (CSV)")
     parser.add_argument("--tile-drop", action="append", default=[], metavar="NET=MV",
                         help="the tile's own worst drop at virus power, for VDD and VSS")
+    parser.add_argument("--tile-vdd", help="the tile's own VDD voltage report, instead of --tile-drop")
+    parser.add_argument("--tile-vss", help="the tile's own VSS voltage report, instead of --tile-drop")
     parser.add_argument("--supply", type=float, required=True,
                         help="supply of the corner that the power was computed at, V")
     args = parser.parse_args()
@@ -93,7 +120,11 @@ def main():
     try:
         if not args.supply > 0:
             raise InputError(f"supply {args.supply} V")
-        own = tile_drops(args.tile_drop)
+        if args.tile_vdd and args.tile_vss:
+            own = {"VDD": worst_drop(args.tile_vdd, "VDD", args.supply),
+                   "VSS": worst_drop(args.tile_vss, "VSS", args.supply)}
+        else:
+            own = tile_drops(args.tile_drop)
         rails = {"VDD": pin_voltages(args.vdd), "VSS": pin_voltages(args.vss)}
     except InputError as error:
         print(f"ERROR: {error}")

@@ -432,7 +432,7 @@ def trace_back(modules, cells, module, bit, memo):
                     return trace
                 trace.flops += 1
                 follow = "SI"
-            elif re.match(r"INV", base):
+            elif re.match(r"(CK)?INV", base):
                 trace.inverters += 1
                 follow = "A"
             elif re.match(r"(BUF|HB)", base):
