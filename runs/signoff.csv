@@ -1,6 +1,6 @@
 name,figure,value
-lut_tile,bench_index_end_ns,1744
-lut_tile,bench_index_start_ns,291
+lut_tile,bench_index_end_ns,1739
+lut_tile,bench_index_start_ns,286
 lut_tile,bench_throughput_pct,100
 lut_tile,cell_area_um2,5232
 lut_tile,core_area_um2,7947.79
@@ -9,7 +9,7 @@ lut_tile,excepted_endpoints,0
 lut_tile,exceptions,2
 lut_tile,hold_slack_ns,0.006179
 lut_tile,period_ns,0.709
-lut_tile,power_mw,18.372
+lut_tile,power_mw,20.9508
 lut_tile,setup_slack_ns,0.015551
 lut_tile,synth_cells,22730
 lut_tile,timed_endpoints,40836
