@@ -839,8 +839,10 @@ module lut_engine_tb;
   assert property (@(posedge apb_clk) apb_ports_held |-> apb_pready === 1'b0)
     else fail("apb_pready is not low while the APB side is in reset");
 
-  // A result on offer stays, unchanged, until taken or until the core reset acts
-  assert property (@(posedge clk) disable iff (core_ports_held)
+  // A result on offer stays, unchanged, until taken or until the core reset acts.
+  // Nothing is judged before the first core reset, since a netlist starts
+  // from random register states.
+  assert property (@(posedge clk) disable iff (!core_known || core_ports_held)
                    res_valid === 1'b1 && res_ready === 1'b0 |=> res_valid === 1'b1 && $stable(res_data))
     else fail("result beat withdrawn or changed before it was taken");
 
