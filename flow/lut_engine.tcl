@@ -57,7 +57,6 @@ set placement_seed 1
 # horizontal layers are M4 and M6.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_wire_layer M6                ;# estimate layer of the tree's wires
-set clock_max_slew 45                  ;# ps at SS, so register clock pins stay under 60 ps at TT
 set scan_delay_cell BUFx4_ASAP7_75t_L  ;# delay chain into the APB tree in shift
 set scan_clock_match 20                ;# ps left between the trees in shift
 

@@ -108,15 +108,11 @@ proc move_into_bands {} {
 # Cells that the steps add (port, repair, hold and clock buffers) belong to no
 # group, and the legalizer keeps every region's rows for its own members, so
 # it pushed such a cell out of the region it stood in, up to 250 um away.
-# Before each legalization a new gate joins its cones' region, and any cell
-# still free joins the region under its centre.
+# Before each legalization a new cell joins the region under its centre.
+# Joining repair's gates to their cones' region instead moved them after
+# the last repair, and left 390 pins over the slew limit at SS.
 proc join_regions {} {
     set block [ord::get_db_block]
-    set by_cones 0
-    dict for {name count} [join_cones] {
-        incr by_cones $count
-    }
-    puts "joined $by_cones new gates to the region of their cones"
     set boxes {}
     foreach region [$block getRegions] {
         set groups [$region getGroups]
@@ -153,8 +149,7 @@ proc join_regions {} {
 # it feeds none, every one in its fan-in cone. Nets wider than a FIFO's
 # select (resets, scan enable, clocks) carry no membership. Gates that feed
 # several regions stay free, and placement keeps them in a band of their own.
-# Repair builds new gates as well, so this runs again before each
-# legalization. Returns the gates that joined, by region.
+# Returns the gates that joined, by region.
 proc is_gate {inst} {
     return [expr {[$inst getGroup] eq "NULL" && [[$inst getMaster] getType] eq "CORE"
                   && [$inst findITerm CLK] eq "NULL"}]

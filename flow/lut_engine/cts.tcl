@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
         lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
     }
 }
-clock_tree_synthesis -buf_list $clock_buffers -clk_nets $gated_nets -max_slew $clock_max_slew
+clock_tree_synthesis -buf_list $clock_buffers -clk_nets $gated_nets
 
 # TRUNK
 
@@ -85,7 +85,7 @@ foreach iterm [$apb_mux getITerms] {
     }
 }
 estimate_parasitics -placement
-clock_tree_synthesis -buf_list $clock_buffers -clk_nets $trunk_nets -max_slew $clock_max_slew
+clock_tree_synthesis -buf_list $clock_buffers -clk_nets $trunk_nets
 report_cts -out_file $build/reports/cts_tree.txt
 
 # SHIFT CLOCK INTO THE APB TREE
