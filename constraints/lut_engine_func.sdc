@@ -24,3 +24,11 @@ set_max_delay -ignore_clock_latency 10000 -to $tile_scan_in
 set_false_path -hold -to $tile_scan_in
 set_max_delay -ignore_clock_latency 10000 -to [get_ports scan_out*]
 set_false_path -hold -to [get_ports scan_out*]
+
+# A tile's scan_out pins end its chains, and each feeds only the SI input of
+# the next link (the next tile's scan_in or a top flop), whose SE is scan_en,
+# held at 0 here. They get the same bound and no hold check, also inside clk,
+# and the shift mode times them for hold with scan_en at 1.
+set tile_scan_out [get_pins g_tile*/scan_out*]
+set_max_delay -ignore_clock_latency 10000 -from $tile_scan_out
+set_false_path -hold -from $tile_scan_out

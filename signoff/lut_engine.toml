@@ -89,6 +89,21 @@ reason = "the engine ignores APB protection, and every writable field lies in bi
 
 # CROSSINGS
 
+# The scan ends come first, since the first entry that matches takes a
+# crossing, and the held access data also reach the end of chain 7.
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["scan_in"]
+reason = "scan_in feeds the chains only; in function mode scan_en = 0 and no register takes it"
+
+[[crossing]]
+scheme = "other"
+modes = ["func"]
+from = ["*"]
+to = ["scan_out"]
+reason = "scan_out carries the chains' ends, which only shift mode uses, with scan_clk on every register"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
@@ -115,16 +130,3 @@ reason = "the access is held from before the request rises until the acknowledge
 scheme = "qualified"
 from = ["u_cfg_cdc.rdata_hold", "u_cfg_cdc.error_hold"]
 reason = "read data and error are held from before the acknowledge rises until the next request, and the APB side reads them only after its synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["scan_in"]
-reason = "scan_in feeds the chains only; in function mode scan_en = 0 and no register takes it"
-
-[[crossing]]
-scheme = "other"
-modes = ["func"]
-from = ["*"]
-to = ["scan_out"]
-reason = "scan_out carries the chains' ends, which only shift mode uses, with scan_clk on every register"
