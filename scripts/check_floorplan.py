@@ -27,7 +27,7 @@ TARGETS = {
 UTILIZATION_TOLERANCE = 0.03
 ASPECT_TOLERANCE = 0.05
 SYNCHRONIZER_FIRST_STAGE = re.compile(r"(^|\.)meta(\$|\[|$)")
-BUFFERS = re.compile(r"^(BUF|INV|HB)")
+BUFFERS = re.compile(r"^(BUF|INV|CKINV|HB)")
 LOCKUP_LATCHES = re.compile(r"^DLL")
 ASAP7_LEF = [
     "lef/asap7sc7p5t_28_L_1x_220121a.lef",
