@@ -66,3 +66,32 @@ power_ratio:
 	python3 scripts/power_ratio.py build/power/$(LEVEL)_virus/report.json build/power/$(LEVEL)_sustained/report.json
 
 .PHONY: test_power_ratio power_ratio
+
+# WHOLE SIGN-OFF
+
+# Every level to GDS, the sign-off command on each, then the own checks. Each
+# step runs even when one before it fails, and the target fails at the end if
+# any did, so one call shows every open item.
+SIGNOFF_STEPS := "route gds views LEVEL=lut_tile" "gds LEVEL=lut_engine" \
+	"tile_signoff" "top_signoff" "power_ratio LEVEL=lut_tile" "ir_instances" "flat_timing" \
+	"scan_shift LEVEL=lut_tile" "scan_shift LEVEL=lut_engine" "four_state_sim LEVEL=lut_tile" \
+	"four_state_sim LEVEL=lut_engine" "shift_hold LEVEL=lut_tile" "shift_hold LEVEL=lut_engine" \
+	"vt_share LEVEL=lut_tile" "vt_share LEVEL=lut_engine" "check_floorplan LEVEL=lut_tile" \
+	"check_floorplan LEVEL=lut_engine"
+
+tile_signoff:
+	signoff run signoff/lut_tile.toml -j $(THREADS)
+
+top_signoff:
+	signoff run signoff/lut_engine.toml -j $(THREADS)
+
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		echo "=== make $$step"; \
+		$(MAKE) --no-print-directory $$step THREADS=$(THREADS) || failed="$$failed; $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed$$failed"; exit 1; fi; \
+	echo "signoff: every step passed"
+
+.PHONY: signoff tile_signoff top_signoff
