@@ -5,7 +5,8 @@ One row per run that decided something. Times in ps, areas in um2. Each row
 names its record. ``signoff.csv`` holds the figures of the last recorded
 sign-off run of each level, written by ``signoff run --record``.
 ``lut_tile.png`` is the routed tile, drawn by ``flow/gds.py`` with
-``IMAGE_WIDTH=200``.
+``IMAGE_WIDTH=200``, and ``lut_engine.png`` the routed top, drawn the same
+way with ``IMAGE_WIDTH=480``.
 
 ====================  ===========  ===============  =======  =======  =========  ========  =====  ===============  ======================
 run                   level        stage reached    WNS      TNS      hold       overflow  DRC    cell area        record
@@ -18,8 +19,14 @@ grid study            lut_engine   grid, IR         n/a      n/a      n/a       
 first route           lut_tile     GDS, sign-off    0        0        +6.2 (FF)  0         0      5,232            tile_signoff.rst
 first placement       lut_engine   placement        −97.7    −2,771   +24.1      n/a       n/a    4,252            top_placement.rst
 first global route    lut_engine   global route     −165.1   −33,532  −124.3 FF  12        n/a    n/a              top_placement.rst
+tile, new virus       lut_tile     GDS, sign-off    0        0        +6.2 (FF)  0         0      5,232            tile_signoff.rst
+top route 1           lut_engine   GDS, sign-off    −145.4   −5,825   −18.5 FF   0         59141  5,794            top_signoff.rst
+top route 2           lut_engine   GDS, sign-off    −801.0   −19,730  −11.1 FF   0         n/a    n/a              top_signoff.rst
+top route 3           lut_engine   GDS, sign-off    −92.9    −3,162   −24.1 FF   0         0      5,275            top_signoff.rst
 ====================  ===========  ===============  =======  =======  =========  ========  =====  ===============  ======================
 
 "(est)" marks the synthesis tool's own estimate with ideal clocks and no
-wires. The placement row has ideal clocks at SS only. The route row is
-sign-off's figure with extracted parasitics at SS (setup) and FF (hold).
+wires. The placement row has ideal clocks at SS only. The route rows
+are sign-off's figures with extracted parasitics at SS (setup) and FF (hold,
+the worse of the two modes). The DRC column counts markers of rules that
+stock blocks do not break.

@@ -50,11 +50,35 @@ the table refresh rate (every 8 cycles at one plane, every 16 at two) and the
 activation path at the top. A virus with activations drawn from {−128, 127}
 only drew 17.68 mW, less than the uniform one, so the uniform draw stays.
 
-The next steps are a sustained run built from measured layer statistics (with
-the exact zeros and the narrow, peaked distribution of a real transformer
-layer), and a reading of the whole engine's ratio at the top level, where the
-activation path and the table bus add to the virus's share.
+The study in runs/power_ratio.rst measured where the power goes, kept the
+sustained run, and changed the virus so that every index beat is the
+complement of the one before.
 
-Not run here: flat timing with the top, shift-mode timing with ``scan_en``
-free on the routed netlist (the flow's own routed report at SS and FF leaves
-it free and shows +6.5 ps of hold), the scan shift simulation.
+Second whole run, new virus
+---------------------------
+
+After the virus change and the clock mux change, the tile was signed off
+whole again (``signoff run signoff/lut_tile.toml --record``)::
+
+    PASS  power        3 of 3 items passed
+    PASS  ir           2 of 2 items passed
+    SIGNOFF PASS lut_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+=========================  ==============  ==============
+figure                     first run       second run
+=========================  ==============  ==============
+power, virus, TT           18.37 mW        20.95 mW
+drop, VDD and VSS          0.155%, 0.139%  0.173%, 0.218%
+setup slack, func SS       +15.6 ps        +15.6 ps
+hold slack, FF             +6.2 ps         +6.2 ps
+=========================  ==============  ==============
+
+``make power_ratio LEVEL=lut_tile`` then gave
+``virus 20.951 mW, sustained 15.817 mW, ratio 1.325 (at least 1.3)``.
+The drops come from the run's own voltage reports (``ir/VDD.voltage.csv``
+and ``ir/VSS.voltage.csv``).
+
+The own checks on the routed tile pass: the scan shift simulation through all
+eight chains, the four-state run, shift hold with ``scan_en`` free (+5.8 ps at
+FF) and the SLVT share (6.3%). Flat timing with the top is in
+runs/top_signoff.rst.
