@@ -21,7 +21,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The top's IR share cannot be met with an ordinary mesh. At 3 to 5 W/mm² over the tile, a mesh that dropped 1.3% at 1.6 W/mm² drops 2.7 to 4% against the top's 1.8%, and same-rail bumps are 70.7 um apart, not 50.
      - high
      - M8 and M9 straps at least 2 um wide at a pitch of 10 um or less per rail, M7 over every tile, tile M5 and M6 sized for 0.6% at 5 W/mm², grid sized by an IR run on the first top floorplan.
-     - runs/ir_grid_study.rst: static IR of the planned grid at 1.25 times the estimated virus power, on the first top floorplan with a stand-in tile. The top drops 1.85% (VDD) and 1.97% (VSS) against 2.25%, and the per-instance script gives 2.31% at worst (tile 0, VSS) against 3% with the tile's budget added. To be repeated on the real tile abstract.
+     - runs/ir_grid_study.rst sized the grid on the first floorplan with a stand-in tile. On the routed top, sign-off's drop at virus power is 1.74% (VDD) and 1.83% (VSS) against the top's 1.8%, so VSS misses by 0.03% at a clock buffer in the north band (open). ``make ir_instances`` gives 1.35% at worst against 3% per instance rail, with the tile's own 0.218% added (runs/top_signoff.rst).
    * - R3
      - At one plane, a rule that waits for the next K-step's tables stalls every K-step. Row 7 swaps at A+8, so its next table cannot be in place when ``idx_ready`` is decided at A+7, which costs one to four bubbles per K-step.
      - high
@@ -36,12 +36,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A flow SDC with ``scan_en`` = 1 leaves about 6,650 of the tile's 8,200 flops untimed in shift, because ASAP7 clock gates held at SE = 1 pass no rising edge in the timer. Shift hold at FF is then first seen at sign-off.
      - medium
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free, and only the sign-off modes set them.
-     - Tile: the sign-off run times shift at FF with hold +6.2 ps, and the flow's routed timing with ``scan_en`` free shows +6.5 ps (runs/tile_signoff.rst). Top: not run yet, since it is not routed.
+     - ``make shift_hold``: the routed tile passes at SS and FF (+5.8 ps at FF over 10,229 scan inputs, none untimed). The routed top passes at SS and misses at FF by 12.0 ps on 14 endpoints (open). Sign-off's shift mode of both levels is in runs/tile_signoff.rst and runs/top_signoff.rst.
    * - R6
      - A registered ``scan_en`` at the tile port sits on a chain. Once shift data reaches it, idle clock gates stop the tables and accumulators and the chains corrupt.
      - medium
      - ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not registered, and ``scan_en`` reaches SE pins and gate test enables through buffers only.
-     - Planned, not run yet: scan shift simulation through every chain of every tile and the top on the routed netlist.
+     - ``make scan_shift``: all eight chains of the routed tile (1,260 and 1,261 flops) and of the routed top (11,107 to 11,116 flops through the eight tiles, one lockup latch) shift four patterns with no error, and five bad netlists in tests/cases fail.
    * - R7
      - The tile outline was sized for 6,900 flops. Counting every register gives about 8,200 scan flops (2,990 um²) and about 3,900 um² of cells, 64% of a 45 × 135 um strip before growth of 8 to 24%.
      - medium
@@ -51,12 +51,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The 60 and 120 ps skew budgets fall on register-to-register crossings at the tile edge. At FF an LVT scan flop leaves about 6.5 ps of hold margin, so 60 ps of skew costs about five hold buffers on each index bit.
      - medium
      - The top's tree is balanced to the latency of the tile port registers, and each boundary pair is within 20 ps at SS and FF.
-     - Planned, not run yet: flat timing with boundary skew, FF hold on the tile pin nets, and hold buffers on boundary nets after the top's tree.
+     - ``make flat_timing`` on the routed top and tiles: hold on the tile pin nets is met (+14.6 ps at FF), but boundary skew is 77 ps at SS and 80 ps at FF against 20 ps, and tile pin nets carry up to 9 hold buffers (7,433 in all). Open, with a clock structure of one tap per tile planned (runs/top_signoff.rst).
    * - R9
      - The accumulator's slot read, 24-bit add and write is a second one-cycle path left out of the budget, about 695 ps in LVT at SS with a full 8:1 read select. The budget line also let a 744 ps path pass.
      - medium
      - Slot pre-decoded one-hot in the sideband, the accumulator path in the budget table, and the placement gate written as WNS no worse than −35 ps and positive at sign-off.
-     - Placed timing of the tile at SS with scan flops, 5% derates and ideal clocks (runs/tile_placement.rst): WNS 0, worst PE path +30.6 ps, worst accumulator path +82.5 ps. Sign-off timing is not run yet.
+     - Placed timing of the tile at SS with scan flops, 5% derates and ideal clocks (runs/tile_placement.rst): WNS 0, worst PE path +30.6 ps, worst accumulator path +82.5 ps. The tile's sign-off gives +15.6 ps of setup at SS (runs/tile_signoff.rst).
    * - R10
      - A beat is lost on the edge at which reset takes effect, because the synchronized reset clears the ingress valid at the same edge as a handshake completes with the registered ready still 1. The same holds for PREADY.
      - low
@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Sign-off never checks shift hold on clock-gated flops. Its shift mode sets ``scan_en`` = 1 by case analysis, so the gated tables and accumulators have no clock edge in the timer there either.
      - medium
      - A project timing run on the routed netlist with ``scan_en`` free, at SS and FF.
-     - Partly run: the tile flow's routed timing at SS and FF leaves ``scan_en`` free and shows +6.5 ps of hold at FF over every endpoint (runs/tile_signoff.rst). The check of its own, which fails on an untimed or violating scan input, is not built yet and is listed as open (``shift_hold_free``).
+     - ``make shift_hold`` times the routed netlist with ``scan_en`` and ``test_mode`` free at SS and FF and fails on any untimed scan input or hold miss. The tile passes; the top misses by 12.0 ps at FF (open, ``shift_hold_free``).
    * - S2
      - A K-step can start before its tables are loaded when activations arrive late. The last rows are sent too close to the swap and column 3 still holds the previous table.
      - high

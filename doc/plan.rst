@@ -302,6 +302,11 @@ Clock tree
 - Skew is at most 60 ps inside a tile and 120 ps across the hierarchy, measured on flat timing.
 - Clock buffers are spread and kept off the densest PE rows, where they would add to the IR hot spots.
 - ``apb_clk`` has a small tree at the west end of the north band, behind its own ``clk_mux``.
+- Each ``clk_mux`` is an inverter and an AND-OR kit cell, so case analysis on ``test_mode`` stops the unselected clock. A mux left to synthesis became an OA222 whose consensus term passed ``scan_clk`` in function mode.
+- The tree is built in two passes: first the branches behind the clock gates, then the trunk from the ports through the muxes, which then sees the delay behind each gate.
+- In shift both trees carry ``scan_clk``. A chain of delay cells on the APB mux's ``scan_clk`` input matches the APB tree to the core tree there, so the functional paths between the two trees hold in shift without buffers that would break their bound in function.
+
+The routed top meets the 120 ps across the hierarchy but not the 20 ps at the boundary pairs, because its registers spread over about 115 ps once routed (runs/top_signoff.rst). A structure of our own, with one tap per tile that drives the tile pin and, behind a matched delay, the registers facing that tile, is the planned fix.
 
 Verification
 ------------
@@ -315,7 +320,7 @@ run          checks
 ===========  ========================================================================================================
 extremes     vector cases r1_b1, r1_b4, r1_pos_b1 and rand_b2 against their result files
 sustained    B = 2, narrow activation distribution, K·B ≥ 9, prints ``FIGURE throughput_pct N``
-virus        B = 1, random activations and indices, K ≥ 9, prints ``FIGURE throughput_pct N``
+virus        B = 1, random activations, index beats each the complement of the one before from a random beat at each K-step, K ≥ 9, prints ``FIGURE throughput_pct N``
 planes       eight jobs back to back over every B from 1 to 4, with the next job's beats waiting at the ports
 stalls       seven jobs with random valid and ready rates on both sources and the sink, each rate at 10% in one job
 drain_stall  back-pressure (``res_ready`` low 1, 3, 20 cycles near block ends) and the block period at K·B = 8, 9, 10
