@@ -217,9 +217,32 @@ delay matched to the tile's port registers, the index slice above it, and a
 branch down the channel to the drain registers below it. The tree builder
 then builds only the leaves of each tap.
 
-The north band's drop wants the same work: the hot spots sit at clock
-buffers over the densest logic, so spreading the clock buffers and adding
-straps between the rails and M7 in the bands come next.
+Drop hot spot trials
+--------------------
+
+Both drop hot spots sit at clock buffers in the north band, where the band's
+own cells feed the M7 straps through the rail stacks at the V6 pitch that
+the rules allow. We widened the M7 straps from 0.544 to 0.800 um, which holds
+more cuts in each stack, and rebuilt the top from the grid on (sign-off's
+``power`` and ``ir`` on each layout, per-instance IR by ``make ir_instances``):
+
+==============================  ============  ============  ============  ==================
+layout                          VDD drop      VSS drop      worst place   worst instance rail
+==============================  ============  ============  ============  ==================
+route 3, M7 0.544 um (record)   1.87%         1.95%         north band    1.58% (tile 2, VSS)
+route 4, M7 0.800 um, and a     1.66%         1.70%         north band    1.53% (tile 2, VSS)
+second electrical repair
+route 5, M7 0.800 um alone      1.60%         1.88%         north band    1.53% (tile 2, VSS)
+==============================  ============  ============  ============  ==================
+
+The wider straps take 0.2 to 0.3 points off both rails, but route 4 also
+fell to -548 ps of setup by the flow's own report (TNS -124 ns), and route 5
+gave -167.5 ps at SS in sign-off (115 endpoints, the core reset to the drain
+counters) against route 3's -92.9 ps, while its hold (-4.6 ps) and slew (one
+pin) came out better. Neither layout holds both rails under 1.8%, and both
+move timing by more than the fix itself explains, so the grid stays at
+0.544 um in the flow until the clock structure is settled. Spreading the
+clock buffers in the north band is the other half of the fix.
 
 Not run
 -------
@@ -228,5 +251,4 @@ Not run
   once on route 1. It mended hold but made setup worse by the flow's own
   figure, so it is not part of the flow.
 - Run 2 was stopped before DRC, clocks, mutants and the record.
-- No hot-spot fix of the top's grid was tried, so there is no before and
-  after pair of drop maps yet.
+- The widened straps were not taken through a whole sign-off run.
