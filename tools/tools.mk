@@ -17,9 +17,13 @@ endef
 
 # LAYOUT
 
+# The top's timing repair runs at the router's high effort, a setting of its
+# own that the repair stage reads from this hook.
+REPAIR_HOOK := tools/repair_effort.tcl
+
 # $(1): stage script, $(2): log file
 define run_layout
-	LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) \
+	LEVEL=$(LEVEL) BUILD_DIR=$(BUILD_DIR) THREADS=$(THREADS) REPAIR_HOOK=$(REPAIR_HOOK) \
 	$(LAYOUT) -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -20 $(2); exit 1; }
 endef
 
