@@ -82,6 +82,22 @@ set_input_delay {*}$scan -min 0 $scan_ports
 set_output_delay {*}$scan -max [expr {$scan_share * 10000}] [get_ports scan_out*]
 set_output_delay {*}$scan -min 0 [get_ports scan_out*]
 
+# Functional ports in shift
+#
+# Only scan_clk runs in shift, so each functional port is timed against it
+# with the scan port's share, and none is left unconstrained. The flow times
+# them too, where test_mode is free, so that their hold is repaired: in shift
+# the APB inputs reach registers behind the APB tree's delay chain, and missed
+# hold by 24 ps at SS when only the shift mode timed them.
+if {![info exists scan_enable_held] || [info exists shift_mode]} {
+    set functional_in [get_ports {act_valid act_data* idx_valid idx_data* res_ready apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}]
+    set functional_out [get_ports {act_ready idx_ready res_valid res_data* apb_prdata* apb_pready apb_pslverr}]
+    set_input_delay {*}$scan -max [expr {$scan_share * 10000}] -add_delay $functional_in
+    set_input_delay {*}$scan -min 0 -add_delay $functional_in
+    set_output_delay {*}$scan -max [expr {$scan_share * 10000}] -add_delay $functional_out
+    set_output_delay {*}$scan -min 0 -add_delay $functional_out
+}
+
 # test_mode only selects the two clock muxes and is held by case analysis in
 # both sign-off modes, so it carries no data and gets no delay.
 
