@@ -63,6 +63,10 @@ synth: $(BUILD_DIR)/synth.v
 # A level's own folder may hold its version of a stage script.
 stage_script = $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/$(1).tcl)
 LAYOUT_INPUTS := flow/setup.tcl $(SETTINGS) $(SDC_INPUTS)
+
+# The last routed stage, whose netlist and parasitics the checks read. A
+# level with an ECO round on its routes names that stage instead.
+ROUTED_STAGE := detail_route
 include flow/lut_engine.mk
 
 # $(1): stage, $(2): the checkpoint it starts from, $(3): other inputs
@@ -87,10 +91,14 @@ $(eval $(call layout_stage,detail_place,$(BUILD_DIR)/scan_stitch.odb))
 $(eval $(call layout_stage,cts,$(BUILD_DIR)/detail_place.odb,flow/corners.tcl))
 $(eval $(call layout_stage,global_route,$(BUILD_DIR)/cts.odb,flow/corners.tcl))
 $(eval $(call layout_stage,detail_route,$(BUILD_DIR)/global_route.odb,flow/corners.tcl))
-$(eval $(call layout_stage,fill,$(BUILD_DIR)/detail_route.odb,flow/corners.tcl))
+ifneq ($(ROUTED_STAGE),detail_route)
+$(eval $(call layout_stage,$(ROUTED_STAGE),$(BUILD_DIR)/detail_route.odb,flow/corners.tcl))
+endif
+$(eval $(call layout_stage,fill,$(BUILD_DIR)/$(ROUTED_STAGE).odb,flow/corners.tcl))
 
-# The routed stage also writes the extracted parasitics and its netlist.
+# The routed stages also write the extracted parasitics and their netlists.
 $(BUILD_DIR)/detail_route.spef $(BUILD_DIR)/detail_route.v: $(BUILD_DIR)/detail_route.odb ;
+$(BUILD_DIR)/$(ROUTED_STAGE).spef $(BUILD_DIR)/$(ROUTED_STAGE).v: $(BUILD_DIR)/$(ROUTED_STAGE).odb ;
 
 scan: scan_swap
 place: placed_timing
@@ -149,7 +157,7 @@ equivalence: $(BUILD_DIR)/detail_place.v
 	$(call run_equivalence,$(realpath $<),$(realpath $(BUILD_DIR))/equivalence)
 
 # The routed netlist, with the tree, hold buffers and the repairs' rebuilt logic.
-equivalence_routed: $(BUILD_DIR)/detail_route.v
+equivalence_routed: $(BUILD_DIR)/$(ROUTED_STAGE).v
 	$(call run_equivalence,$(realpath $<),$(realpath $(BUILD_DIR))/equivalence_routed)
 
 $(BUILD_DIR)/placed_timing.stamp: $(BUILD_DIR)/detail_place.odb FORCE

@@ -20,13 +20,19 @@ BLOCK_GDS := $(TILE_BUILD)/lut_tile.gds
 
 # The views enter every stage stamp, so new views rerun the layout, and so
 # do the band procedure and the corners that several of the top's stages share.
-LAYOUT_INPUTS += $(TILE_LEF) $(TILE_LIB) $(TILE_LIB_FAST) flow/lut_engine/bands.tcl flow/lut_engine/corners.tcl
+LAYOUT_INPUTS += $(TILE_LEF) $(TILE_LIB) $(TILE_LIB_FAST) flow/lut_engine/bands.tcl flow/lut_engine/corners.tcl $(REPAIR_HOOK)
 
 $(BUILD_DIR)/floorplan.stamp: $(TILE_LEF)
 
 $(BUILD_DIR)/lut_tile_standin.lef: flow/lut_engine/tile_standin.py $(TILE_LAYOUT)
 	@mkdir -p $(@D)
 	python3 flow/lut_engine/tile_standin.py --def $(TILE_LAYOUT) $@
+
+# ECO ROUND ON THE ROUTES
+
+# Hold is repaired once more on the extracted routes, and only the touched
+# nets are routed again (flow/lut_engine/route_eco.tcl).
+ROUTED_STAGE := route_eco
 
 # PLACED TIMING
 

@@ -57,6 +57,26 @@ set placement_seed 1
 # horizontal layers are M4 and M6.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_wire_layer M6                ;# estimate layer of the tree's wires
+set clock_cluster_size 20              ;# sinks under one leaf buffer
+set clock_cluster_diameter 30          ;# um spanned by one leaf buffer's sinks
+
+# Own trunk: the mux's driver and the halving levels along the band run 60
+# to 120 um, the taps drive a tile pin and two group drivers, one of them at
+# the far side of the tile.
+set trunk_root_buffer BUFx24_ASAP7_75t_L
+set trunk_buffer BUFx24_ASAP7_75t_L
+set tap_buffer BUFx16f_ASAP7_75t_L
+set group_buffer BUFx12f_ASAP7_75t_L
+set clock_gate_cell ICGx4_ASAP7_75t_R  ;# size of the top's clock gates
+set south_tap_rows_down 8              ;# rows from the south band's top to its taps
+set clock_delay_cell BUFx2_ASAP7_75t_L ;# matched delay between a tap and its groups
+set clock_delay_step 18                ;# ps, first guess of one delay cell at SS
+set clock_match 8                      ;# ps left between a group and its tile
+set clock_delay_spacing 3.0            ;# um between the cells of a delay chain
+set clock_feeder_delay 25              ;# ps, a feeder buffer on a trunk net
+set clock_climb_margin 36              ;# ps of delay cells left to take out on the routes
+set clock_lead_cells u_core_reset.*    ;# registers clocked ahead of their tile
+set clock_lead 25                      ;# ps that they lead by at SS
 set scan_delay_cell BUFx4_ASAP7_75t_L  ;# delay chain into the APB tree in shift
 set scan_clock_match 20                ;# ps left between the trees in shift
 
@@ -68,6 +88,10 @@ set hold_margin 8                      ;# ps above the 8 ps of hold uncertainty
 # logic between, so the top takes about one hold buffer a register; the
 # repair's default cap of a fifth of the cells stopped it halfway.
 set hold_buffer_percent 50
+set eco_hold_margin 4                  ;# ps above the hold uncertainty, on extracted routes
+set eco_setup_margin 10                ;# ps of setup kept in hand on extracted routes
+set eco_slew_aim 270                   ;# ps, slew above which a driver is sized up
+set library_slew_limit 320             ;# ps, the cells' default_max_transition at SS
 
 # FILL
 

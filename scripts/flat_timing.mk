@@ -10,10 +10,10 @@ FLAT_CASE := late_tile_clock
 
 # Until the top is routed, its global routes stand in with estimated
 # parasitics, and the result can only be incomplete.
-ifneq ($(wildcard $(FLAT_TOP)/detail_route.v),)
-FLAT_STAGE := detail_route
-FLAT_TOP_NETLIST := $(FLAT_TOP)/detail_route.v
-FLAT_TOP_SPEF := $(FLAT_TOP)/detail_route.spef
+ifneq ($(wildcard $(FLAT_TOP)/route_eco.v),)
+FLAT_STAGE := route_eco
+FLAT_TOP_NETLIST := $(FLAT_TOP)/route_eco.v
+FLAT_TOP_SPEF := $(FLAT_TOP)/route_eco.spef
 FLAT_ESTIMATE :=
 else
 FLAT_STAGE := global_route

@@ -12,7 +12,7 @@ SCAN_SHIFT_TOOL := python3 scripts/scan_shift.py --models $(SCAN_CELL_DIR) \
 
 # The top shifts on scan_clk through its clock mux. Until it is routed, the
 # placed netlist can be given as SCAN_NETLIST.
-SCAN_NETLIST ?= $(BUILD_DIR)/detail_route.v
+SCAN_NETLIST ?= $(BUILD_DIR)/$(ROUTED_STAGE).v
 lut_tile_SCAN_ARGS := --shift-clock clk
 lut_engine_SCAN_ARGS := --shift-clock scan_clk --hold test_mode=1 \
 	--netlist $(SCAN_TILE_DIR)/detail_route.v --block-record lut_tile=$(SCAN_TILE_DIR)/scan_chains.txt

@@ -5,7 +5,7 @@ SHIFT_HOLD_CORNERS := SS FF
 
 # An unrouted stage can stand in while a level is not routed yet
 # (SHIFT_HOLD_STAGE=global_route); its parasitics are then estimated.
-SHIFT_HOLD_STAGE ?= detail_route
+SHIFT_HOLD_STAGE ?= $(ROUTED_STAGE)
 SHIFT_HOLD_SDC ?=
 
 # Each corner runs in a session of its own, with that corner's libraries alone.
@@ -15,7 +15,7 @@ shift_hold_run = CORNER=$(1) SHIFT_HOLD_STAGE=$(SHIFT_HOLD_STAGE) SHIFT_HOLD_SDC
 
 define shift_hold_corner
 shift_hold_$(1):
-	@for file in $(BUILD_DIR)/$(SHIFT_HOLD_STAGE).odb $(if $(filter detail_route,$(SHIFT_HOLD_STAGE)),$(BUILD_DIR)/detail_route.spef) $(SHIFT_HOLD_SDC); do \
+	@for file in $(BUILD_DIR)/$(SHIFT_HOLD_STAGE).odb $(if $(filter detail_route route_eco,$(SHIFT_HOLD_STAGE)),$(BUILD_DIR)/$(SHIFT_HOLD_STAGE).spef) $(SHIFT_HOLD_SDC); do \
 		test -f $$$$file || { echo "shift_hold: missing $$$$file"; exit 1; }; \
 	done
 	@mkdir -p $(SHIFT_HOLD_DIR)

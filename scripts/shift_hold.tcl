@@ -41,8 +41,8 @@ foreach lib $block_libs {
 # LAYOUT AND PARASITICS
 
 read_db $build/$stage.odb
-if {$stage eq "detail_route"} {
-    read_spef $build/detail_route.spef
+if {$stage in {detail_route route_eco}} {
+    read_spef $build/$stage.spef
     set parasitics extracted
 } else {
     source $platform/setRC.tcl

@@ -23,7 +23,9 @@ detailed_placement
 # the centre to the outer tiles in one cycle, which electrical repair alone
 # buffers too weakly. Repair puts some of its buffers between the bands, so a
 # second round repairs what moving them into the bands undid.
-set_effort high
+if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
+    source $::env(REPAIR_HOOK)
+}
 foreach round {1 2} {
     estimate_parasitics -placement
     repair_timing -setup

@@ -1,0 +1,316 @@
+# The top's registers are matched to the tile's port registers branch by
+# branch: a group driver or a clock gate on the trunk, with a chain of delay
+# cells in front of it. The clock tree stage matches on placement estimates
+# and the global route stage again on the routes.
+
+# LIBERTY AND ARRIVALS
+
+# The tile's shortest or longest clock tree path at a given pin slew
+proc liberty_tree_path {file kind slew} {
+    set channel [open $file]
+    set text [read $channel]
+    close $channel
+    if {![regexp "timing_type : ${kind}_clock_tree_path;\\s*cell_rise\\((\\w+)\\) \{\\s*values\\(\"(\[^\"\]+)\"\\)" $text -> template values]} {
+        error "no $kind clock tree path in $file"
+    }
+    if {![regexp "lu_table_template\\($template\\) \{\[^\}\]*index_1\\(\"(\[^\"\]+)\"\\)" $text -> index]} {
+        error "no template $template in $file"
+    }
+    set index [split $index ,]
+    set values [split $values ,]
+    for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
+    set x0 [lindex $index $i-1]
+    set x1 [lindex $index $i]
+    set y0 [lindex $values $i-1]
+    set y1 [lindex $values $i]
+    return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+}
+
+# Mean of the early and late arrivals of a clock's rising edge
+proc mean_arrival {pins scene clock} {
+    set total 0.0
+    set count 0
+    foreach pin $pins {
+        with_output_to_variable arrival {report_arrival -scene $scene -digits 3 $pin}
+        if {[regexp "\\($clock \\^\\) r (\[-\\d.\]+):(\[-\\d.\]+)" $arrival -> early late]} {
+            set total [expr {$total + ($early + $late) / 2}]
+            incr count
+        }
+    }
+    if {$count == 0} {
+        error "no arrival of $clock at [llength $pins] pins"
+    }
+    return [expr {$total / $count}]
+}
+
+# Clock pins of the registers and latches that a clock net reaches
+proc clocked_registers {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            lappend pins {*}[clocked_registers [[$inst findITerm GCLK] getNet]]
+        } elseif {[[$inst getMaster] isSequential]} {
+            lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        } else {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend pins {*}[clocked_registers [$output getNet]]
+                }
+            }
+        }
+    }
+    return $pins
+}
+
+proc net_driver {net} {
+    if {$net eq "NULL"} {
+        return NULL
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# TILES AND TARGETS
+
+# Tiles from west to east, and the x of the middle of each channel
+proc tile_columns {} {
+    set tiles {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK"} {
+            lappend tiles [list [[$inst getBBox] xMin] $inst]
+        }
+    }
+    set tiles [lmap entry [lsort -integer -index 0 $tiles] {lindex $entry 1}]
+    set edges {}
+    foreach tile [lrange $tiles 1 end] previous [lrange $tiles 0 end-1] {
+        lappend edges [expr {([[$previous getBBox] xMax] + [[$tile getBBox] xMin]) / 2}]
+    }
+    return [list $tiles $edges]
+}
+
+proc column_of {inst edges} {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set column 0
+    foreach edge $edges {
+        if {$x >= $edge} {
+            incr column
+        }
+    }
+    return $column
+}
+
+# The tile's port registers see the clock a tile insertion delay after its
+# pin, which the tile's Liberty view gives as its shortest and longest clock
+# tree paths against the slew at the pin. The aim is the middle of the two.
+proc tile_targets {tiles} {
+    set targets {}
+    foreach tile $tiles {
+        set pin [get_pins [$tile getName]/clk]
+        set slew [get_property $pin slew_max]
+        set insertion [expr {([liberty_tree_path $::env(TILE_LIB) min $slew] + [liberty_tree_path $::env(TILE_LIB) max $slew]) / 2}]
+        lappend targets [expr {[mean_arrival [list $pin] ss clk] + $insertion}]
+    }
+    return $targets
+}
+
+# The core reset's synchronizer reaches some 4,000 registers in both bands
+# in one cycle, and its paths to the drain counters in the south band were
+# the top's longest. Its registers see the clock this much before their
+# tile's, which those paths gain and the reset's hold paths, long in any
+# case, give up.
+proc branch_lead {name} {
+    global clock_lead
+    return [expr {[string match clock_group_lead_* $name] ? $clock_lead : 0.0}]
+}
+
+# BRANCHES
+
+# Each group driver and each clock gate fed from the trunk, with the delay
+# cells in front of it, nearest first: name, column, the pin in front of
+# which a new delay cell goes, the chain and the registers.
+proc clock_branches {} {
+    lassign [tile_columns] tiles edges
+    set branches {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clock_group_* [$inst getName]]} {
+            set input [$inst findITerm A]
+            set output [$inst findITerm Y]
+        } elseif {[string match ICG* [[$inst getMaster] getName]]} {
+            set input [$inst findITerm CLK]
+            set output [$inst findITerm GCLK]
+        } else {
+            continue
+        }
+        set chain {}
+        set head $input
+        while {true} {
+            set driver [net_driver [$head getNet]]
+            if {$driver eq "NULL" || ![string match clock_delay_* [[$driver getInst] getName]]} {
+                break
+            }
+            lappend chain [$driver getInst]
+            set head [[$driver getInst] findITerm A]
+        }
+        set source [net_driver [$head getNet]]
+        if {$source eq "NULL" || ![regexp {^clock_(trunk|feeder)_} [[$source getInst] getName]]} {
+            continue
+        }
+        lappend branches [list [$inst getName] [column_of $inst $edges] $head $chain [clocked_registers [$output getNet]]]
+    }
+    return $branches
+}
+
+# A delay cell in front of a pin, a few microns from the load towards the
+# source. Chains placed on their loads stood 35 cells to a 3 um square by
+# the clock gates of the result FIFO.
+proc delay_in_front {iterm} {
+    global clock_delay_cell clock_delay_spacing
+    set block [ord::get_db_block]
+    global clock_delay_serial
+    if {![info exists clock_delay_serial]} {
+        set clock_delay_serial 0
+    }
+    while {[$block findInst clock_delay_$clock_delay_serial] ne "NULL"} {
+        incr clock_delay_serial
+    }
+    set name clock_delay_$clock_delay_serial
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_cell] $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    set source [$iterm getNet]
+    set load [$iterm getInst]
+    set kept [list [$source isDoNotTouch] [$load isDoNotTouch]]
+    $source setDoNotTouch 0
+    $load setDoNotTouch 0
+    [$cell findITerm A] connect $source
+    $iterm disconnect
+    $iterm connect $net
+    [$cell findITerm Y] connect $net
+    $source setDoNotTouch [lindex $kept 0]
+    $load setDoNotTouch [lindex $kept 1]
+    lassign [[$iterm getInst] getLocation] x y
+    lassign [[[net_driver $source] getInst] getLocation] source_x source_y
+    set length [expr {hypot($source_x - $x, $source_y - $y)}]
+    set step [expr {$clock_delay_spacing * [$block getDbUnitsPerMicron]}]
+    if {$length > $step} {
+        set x [expr {int($x + ($source_x - $x) * $step / $length)}]
+        set y [expr {int($y + ($source_y - $y) * $step / $length)}]
+    }
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    $cell setDoNotTouch 1
+    $net setDoNotTouch 1
+    return [$cell findITerm A]
+}
+
+# Takes out the delay cell nearest the trunk
+proc delay_out {cell} {
+    set input [[$cell findITerm A] getNet]
+    set output [[$cell findITerm Y] getNet]
+    set kept [$input isDoNotTouch]
+    $input setDoNotTouch 0
+    $output setDoNotTouch 0
+    foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal]} {
+            set load [$iterm getInst]
+            set load_kept [$load isDoNotTouch]
+            $load setDoNotTouch 0
+            $iterm disconnect
+            $iterm connect $input
+            $load setDoNotTouch $load_kept
+        }
+    }
+    $cell setDoNotTouch 0
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $output
+    $input setDoNotTouch $kept
+}
+
+# MATCHING
+
+# Rounds of: estimate, measure every branch against its tile, add or take
+# out delay cells. A branch later than its tile by more than half a cell
+# loses cells while it has any. The two scripts run before and after the
+# edits of a round (legalization, and on a routed layout the incremental
+# route).
+proc match_clock_branches {stage estimate before after} {
+    global clock_delay_step clock_match
+    lassign [tile_columns] tiles edges
+    set step $clock_delay_step
+    set last_gaps {}
+    set last_cells {}
+    for {set round 1} {$round <= 6} {incr round} {
+        uplevel #0 $estimate
+        set targets [tile_targets $tiles]
+        set branches [clock_branches]
+        set gaps [dict create]
+        foreach branch $branches {
+            lassign $branch name column head chain registers
+            dict set gaps $name [expr {[lindex $targets $column] - [mean_arrival $registers ss clk] - [branch_lead $name]}]
+        }
+        set sorted [lsort -real [dict values $gaps]]
+        set arrivals [lmap tile $tiles {mean_arrival [get_pins [$tile getName]/clk] ss clk}]
+        puts [format "clock match, %s round %d: tile pins %.1f to %.1f ps, %d branches %.1f to %.1f ps before their tiles" \
+            $stage $round [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
+            [llength $branches] [lindex $sorted 0] [lindex $sorted end]]
+
+        # The delay of one cell, as the last round's cells gave it
+        set gained 0.0
+        set changed 0
+        dict for {name cells} $last_cells {
+            if {[dict exists $gaps $name] && [dict exists $last_gaps $name]} {
+                set gained [expr {$gained + [dict get $last_gaps $name] - [dict get $gaps $name]}]
+                incr changed $cells
+            }
+        }
+        if {$changed != 0 && $gained / $changed > 5.0} {
+            set step [expr {$gained / $changed}]
+            puts [format "clock match: %.1f ps a delay cell" $step]
+        }
+
+        set last_gaps $gaps
+        set last_cells [dict create]
+        set late {}
+        uplevel #0 $before
+        foreach branch $branches {
+            lassign $branch name column head chain
+            set gap [dict get $gaps $name]
+            set cells [expr {int(round($gap / $step))}]
+            if {abs($gap) < max($clock_match, $step / 2) || $cells == 0} {
+                continue
+            }
+            if {$cells > 0} {
+                for {set i 0} {$i < $cells} {incr i} {
+                    set head [delay_in_front $head]
+                }
+            } else {
+                set cells [expr {max($cells, -[llength $chain])}]
+                if {$cells == 0} {
+                    lappend late [format "%s %.1f" $name [expr {-$gap}]]
+                    continue
+                }
+                for {set i 0} {$i < -$cells} {incr i} {
+                    delay_out [lindex $chain end-$i]
+                }
+            }
+            dict set last_cells $name $cells
+        }
+        global_connect
+        uplevel #0 $after
+        if {[llength $late] > 0} {
+            puts "clock match: later than their tiles with no delay to take out: [join $late {, }]"
+        }
+        if {[dict size $last_cells] == 0} {
+            break
+        }
+    }
+}

@@ -1,0 +1,117 @@
+source flow/setup.tcl
+source flow/lut_engine/corners.tcl
+source flow/lut_engine/bands.tcl
+
+set clock_tree_built 1
+open_stage detail_route
+read_spef $build/detail_route.spef
+
+set block [ord::get_db_block]
+
+# ECO ROUND
+
+# On the extracted routes a few paths miss hold at FF by up to 20 ps, most
+# between the clock gates' branches in the activation FIFO, and a few miss
+# setup by up to 20 ps. Both are repaired here on the routed layout, and only
+# the nets whose cells changed or moved are routed again. Electrical repair is left out: at this stage it drove
+# the table bus to tile 7 through a BUFx2 with a 220 ps edge and cost it
+# 100 ps of setup. Slew is mended by sizing drivers instead.
+proc layout_state {} {
+    set state [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set state [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+set before [list [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene ff]]
+set state [layout_state]
+global_route -start_incremental
+
+# Repeaters that repair put over the tiles, where no rows are, end up at one
+# end of their wire, so a BUFx2 in the north band drove the scan enable of a
+# drain capture row 170 um away with a 400 ps edge. The driver of every net
+# whose slew comes within reach of the limit takes the largest buffer or
+# inverter of its kind.
+set_max_transition $eco_slew_aim [current_design]
+with_output_to_variable text {report_check_types -max_slew -violators}
+set upsized 0
+set left {}
+foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        continue
+    }
+    set source [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {$source eq ""} {
+        continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $source]]]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV)x[^_]+_ASAP7_75t_(\w+)$} $master -> kind vt]} {
+        lappend left $master
+        continue
+    }
+    set bigger [expr {$kind eq "BUF" ? "BUFx12f_ASAP7_75t_$vt" : "INVx11_ASAP7_75t_$vt"}]
+    if {$master ne $bigger} {
+        $inst swapMaster [[ord::get_db] findMaster $bigger]
+        incr upsized
+    }
+}
+puts "route eco: $upsized drivers upsized for slew, [llength $left] other drivers left as they are: [lsort -unique $left]"
+set_max_transition $library_slew_limit [current_design]
+
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+join_regions
+detailed_placement
+check_placement -verbose
+
+# Every net at a cell that is new, resized or moved loses its wires, so
+# that the router takes its pins as they are now.
+set touched [dict create]
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $state $name] && [dict get $state $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "route eco: [dict size $touched] nets routed again"
+global_route -end_incremental
+
+set violations_file $build/reports/route_eco_drc.rpt
+detailed_route -output_drc $violations_file -verbose 1
+set file [open $violations_file]
+set violations [regexp -all -line {^\s*violation type} [read $file]]
+close $file
+if {$violations > 0} {
+    error "$violations routing violations remain, see $violations_file"
+}
+set antenna_violations [check_antennas -report_file $build/reports/route_eco_antenna.rpt]
+
+save_stage route_eco
+write_verilog $build/route_eco.v
+
+# EXTRACTED TIMING
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/route_eco.spef
+read_spef $build/route_eco.spef
+write_stage_report route_eco [list router_violations $violations antenna_violations $antenna_violations \
+    nets_routed_again [dict size $touched] \
+    setup_ss_before [format %.1f [lindex $before 0]] hold_ff_before [format %.1f [lindex $before 1]]]
