@@ -135,12 +135,15 @@ detail "loaded drivers without parasitics" [join [lrange $missing 0 99] \n]
 set clock_tree_built 1
 read_sdc $::env(MODE_SDC)
 
-# The mode bounds the paths to the tile scan inputs at those pins. Flat, a
-# tile pin is a hierarchical pin that ends no path, so the same bound and
-# hold exception are given through the pins instead.
-set tile_scan_in [get_pins -of_objects $tiles -filter "name =~ scan_in*"]
-set_max_delay -ignore_clock_latency 10000 -through $tile_scan_in
-set_false_path -hold -through $tile_scan_in
+# The mode bounds the paths to the tile scan inputs and from the tile scan
+# outputs at those pins. Flat, a tile pin is a hierarchical pin that ends
+# and starts no path, so the same bounds and hold exceptions are given
+# through the pins instead.
+foreach pattern {scan_in* scan_out*} {
+    set tile_scan [get_pins -of_objects $tiles -filter "name =~ $pattern"]
+    set_max_delay -ignore_clock_latency 10000 -through $tile_scan
+    set_false_path -hold -through $tile_scan
+}
 
 set_propagated_clock [all_clocks]
 if {$case_sdc ne ""} {
