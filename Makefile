@@ -93,12 +93,12 @@ $(eval $(call layout_stage,global_route,$(BUILD_DIR)/cts.odb,flow/corners.tcl))
 $(eval $(call layout_stage,detail_route,$(BUILD_DIR)/global_route.odb,flow/corners.tcl))
 ifneq ($(ROUTED_STAGE),detail_route)
 $(eval $(call layout_stage,$(ROUTED_STAGE),$(BUILD_DIR)/detail_route.odb,flow/corners.tcl))
+$(BUILD_DIR)/$(ROUTED_STAGE).spef $(BUILD_DIR)/$(ROUTED_STAGE).v: $(BUILD_DIR)/$(ROUTED_STAGE).odb ;
 endif
 $(eval $(call layout_stage,fill,$(BUILD_DIR)/$(ROUTED_STAGE).odb,flow/corners.tcl))
 
 # The routed stages also write the extracted parasitics and their netlists.
 $(BUILD_DIR)/detail_route.spef $(BUILD_DIR)/detail_route.v: $(BUILD_DIR)/detail_route.odb ;
-$(BUILD_DIR)/$(ROUTED_STAGE).spef $(BUILD_DIR)/$(ROUTED_STAGE).v: $(BUILD_DIR)/$(ROUTED_STAGE).odb ;
 
 scan: scan_swap
 place: placed_timing

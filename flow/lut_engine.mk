@@ -19,8 +19,10 @@ BLOCK_LEFS := $(TILE_LEF)
 BLOCK_GDS := $(TILE_BUILD)/lut_tile.gds
 
 # The views enter every stage stamp, so new views rerun the layout, and so
-# do the band procedure and the corners that several of the top's stages share.
-LAYOUT_INPUTS += $(TILE_LEF) $(TILE_LIB) $(TILE_LIB_FAST) flow/lut_engine/bands.tcl flow/lut_engine/corners.tcl $(REPAIR_HOOK)
+# do the band procedures, the corners and the clock matching that several of
+# the top's stages share.
+LAYOUT_INPUTS += $(TILE_LEF) $(TILE_LIB) $(TILE_LIB_FAST) flow/lut_engine/bands.tcl flow/lut_engine/corners.tcl \
+	flow/lut_engine/clock_match.tcl $(REPAIR_HOOK)
 
 $(BUILD_DIR)/floorplan.stamp: $(TILE_LEF)
 

@@ -69,6 +69,7 @@ set tap_buffer BUFx16f_ASAP7_75t_L
 set group_buffer BUFx12f_ASAP7_75t_L
 set clock_gate_cell ICGx4_ASAP7_75t_R  ;# size of the top's clock gates
 set south_tap_rows_down 8              ;# rows from the south band's top to its taps
+set early_tap_offset 4.0               ;# um east of the south tap, its early twin
 set clock_delay_cell BUFx2_ASAP7_75t_L ;# matched delay between a tap and its groups
 set clock_delay_step 18                ;# ps, first guess of one delay cell at SS
 set clock_match 8                      ;# ps left between a group and its tile
@@ -77,6 +78,7 @@ set clock_feeder_delay 25              ;# ps, a feeder buffer on a trunk net
 set clock_climb_margin 36              ;# ps of delay cells left to take out on the routes
 set clock_lead_cells u_core_reset.*    ;# registers clocked ahead of their tile
 set clock_lead 25                      ;# ps that they lead by at SS
+set clock_free_ports {^(clk|apb_clk|scan_clk|scan_.*|test_mode|rst_n|apb_rst_n)$} ;# no port budget to the core clock
 set scan_delay_cell BUFx4_ASAP7_75t_L  ;# delay chain into the APB tree in shift
 set scan_clock_match 20                ;# ps left between the trees in shift
 
@@ -92,6 +94,9 @@ set eco_hold_margin 4                  ;# ps above the hold uncertainty, on extr
 set eco_setup_margin 10                ;# ps of setup kept in hand on extracted routes
 set eco_slew_aim 270                   ;# ps, slew above which a driver is sized up
 set library_slew_limit 320             ;# ps, the cells' default_max_transition at SS
+set eco_receiver_cell BUFx6f_ASAP7_75t_R ;# buffer at the far end of a net across the tile row
+set eco_crossing_slew_aim 200          ;# ps, slew above which such a net gets one
+set eco_receiver_slack 100             ;# ps of setup slack that such a net must have
 
 # FILL
 

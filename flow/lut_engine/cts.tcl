@@ -154,6 +154,21 @@ foreach tile [lrange $tiles 1 end] previous [lrange $tiles 0 end-1] {
     lappend column_edges [expr {([[$previous getBBox] xMax] + [[$tile getBBox] xMin]) / 2}]
 }
 set middle_y [expr {([$tile_box yMin] + [$tile_box yMax]) / 2}]
+
+# Registers on the paths from the data ports or to them, whose clock sign-off
+# holds within 5% of the period of their mean. In the groups of their band
+# regions the result port's registers came 37 ps early, so they form groups
+# of their own.
+set port_registers [dict create]
+set data_inputs [lsearch -all -inline -not -regexp [lmap port [all_inputs] {get_full_name $port}] $clock_free_ports]
+set data_outputs [lsearch -all -inline -not -regexp [lmap port [all_outputs] {get_full_name $port}] $clock_free_ports]
+foreach pin [concat [get_fanout -from [get_ports $data_inputs] -endpoints_only -flat] \
+                    [get_fanin -to [get_ports $data_outputs] -startpoints_only -flat]] {
+    if {![catch {get_cells -of_objects $pin} cell] && $cell ne ""} {
+        dict set port_registers [get_full_name $cell] 1
+    }
+}
+puts "port registers: [dict size $port_registers]"
 set sinks [dict create]
 set gates {}
 foreach iterm [$core_net getITerms] {
@@ -177,6 +192,8 @@ foreach iterm [$core_net getITerms] {
     set region [$inst getGroup]
     if {[string match $clock_lead_cells [$inst getName]]} {
         dict lappend sinks lead_$column $iterm
+    } elseif {[dict exists $port_registers [string map {\\ {}} [$inst getName]]]} {
+        dict lappend sinks ${side}_ports_$column $iterm
     } elseif {$region ne "NULL"} {
         dict lappend sinks ${side}_[$region getName]_$column $iterm
     } else {
@@ -374,28 +391,40 @@ set targets [tile_targets $tiles]
 set climbed 0
 
 # The south band keeps its own taps, since a branch there fed from the
-# north would carry the long wire's slow edge again. A south tap is fed from
-# above its column's tap instead, as far as its latest branch needs.
-set south_gaps [dict create]
+# north would carry the long wire's slow edge again. The late branches of a
+# column's south band, such as the result FIFO's gates, move to an early
+# south tap beside the column's own, fed from above the column's tap as far
+# as the latest of them needs. Moving the whole south tap took the drain
+# capture registers along, and their long feeder from the mux came out
+# 35 ps faster extracted than on the global routes.
+set late_south [dict create]
 foreach branch $branches {
     lassign $branch name column iterm net side
     if {$side eq "south"} {
         set gap [expr {[lindex $targets $column] - [mean_arrival [dict get $branch_pins $name] ss clk] - [branch_lead clock_group_$name]}]
-        if {![dict exists $south_gaps $column] || $gap < [dict get $south_gaps $column]} {
-            dict set south_gaps $column $gap
+        if {$gap < 0} {
+            dict lappend late_south $column [list $gap $iterm $name]
         }
     }
 }
-dict for {column gap} $south_gaps {
-    if {$gap >= 0} {
-        continue
+dict for {column late} $late_south {
+    set need [expr {-[tcl::mathfunc::min {*}[lmap entry $late {lindex $entry 0}]]}]
+    set net [climb $column $need]
+    set x [expr {[lindex $pin_x $column] + round($early_tap_offset * $dbu)}]
+    set cell [clock_cell $tap_buffer clock_trunk_south_early_$column $x $south_row]
+    set out [clock_net clock_trunk_south_early_${column}_net]
+    [$cell findITerm A] connect $net
+    [$cell findITerm Y] connect $out
+    lappend trunk_cells $cell
+    lappend trunk_nets $out
+    foreach entry $late {
+        set iterm [lindex $entry 1]
+        $iterm disconnect
+        $iterm connect $out
+        incr climbed
     }
-    set net [climb $column [expr {-$gap}]]
-    set input [[lindex $south_taps $column] findITerm A]
-    $input disconnect
-    $input connect $net
-    incr climbed
-    puts [format "clock match: south tap %d %.1f ps late, fed from %s" $column [expr {-$gap}] [$net getName]]
+    puts [format "clock match: %d south branches of column %d up to %.1f ps late, on an early south tap fed from %s" \
+        [llength $late] $column $need [$net getName]]
 }
 estimate_parasitics -placement
 set targets [tile_targets $tiles]

@@ -28,10 +28,62 @@ set before [list [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene
 set state [layout_state]
 global_route -start_incremental
 
+# Timing first, on the extracted routes as they stand. The slew mends below
+# touch only nets with time to spare.
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+
+# A slow net that crosses the tile row, where no repeater can stand, gets a
+# receiving buffer among its loads, so that the long wire ends at one input.
+# Sized up in place, a BUFx12f in the north band still gave 16 scan enable
+# pins of a drain capture row 362 ps at sign-off once the net was routed
+# again, after the ECO's own moves. Only nets with setup slack to spare get
+# one, so that no critical path takes its delay, and the buffer is kept from
+# later repairs, which would take it out again.
+proc pin_place {pin} {
+    set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
+}
+set tile_height [expr {[[[ord::get_db] findMaster $tile_master] getHeight] / double([$block getDbUnitsPerMicron])}]
+set_max_transition $eco_crossing_slew_aim [current_design]
+with_output_to_variable text {report_check_types -max_slew -violators}
+set received {}
+foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+    if {$net eq "" || [lsearch -exact $received [get_full_name $net]] >= 0} {
+        continue
+    }
+    set source [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {$source eq "" || [llength $loads] == 0} {
+        continue
+    }
+    set xs [lmap pin $loads {lindex [pin_place $pin] 0}]
+    set ys [lmap pin $loads {lindex [pin_place $pin] 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    if {abs($y - [lindex [pin_place $source] 1]) < $tile_height / 2} {
+        continue
+    }
+    set slack [get_property $source slack_max]
+    if {![string is double -strict $slack] || $slack < $eco_receiver_slack} {
+        continue
+    }
+    set receiver [insert_buffer -buffer_cell $eco_receiver_cell -load_pins $loads -location [list $x $y] \
+        -buffer_name eco_receiver -net_name eco_receiver]
+    set_dont_touch $receiver
+    lappend received [get_full_name $net]
+}
+puts "route eco: [llength $received] nets across the tile row end at a receiving buffer"
+
 # Repeaters that repair put over the tiles, where no rows are, end up at one
 # end of their wire, so a BUFx2 in the north band drove the scan enable of a
-# drain capture row 170 um away with a 400 ps edge. The driver of every net
-# whose slew comes within reach of the limit takes the largest buffer or
+# drain capture row 170 um away with a 400 ps edge. The driver of every other
+# net whose slew comes within reach of the limit takes the largest buffer or
 # inverter of its kind.
 set_max_transition $eco_slew_aim [current_design]
 with_output_to_variable text {report_check_types -max_slew -violators}
@@ -62,10 +114,9 @@ foreach line [split $text \n] {
     }
 }
 puts "route eco: $upsized drivers upsized for slew, [llength $left] other drivers left as they are: [lsort -unique $left]"
+
 set_max_transition $library_slew_limit [current_design]
 
-repair_timing -setup -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 join_regions
 detailed_placement
 check_placement -verbose
