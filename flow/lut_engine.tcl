@@ -91,7 +91,10 @@ set hold_margin 8                      ;# ps above the 8 ps of hold uncertainty
 # repair's default cap of a fifth of the cells stopped it halfway.
 set hold_buffer_percent 50
 set eco_hold_margin 4                  ;# ps above the hold uncertainty, on extracted routes
-set eco_setup_margin 10                ;# ps of setup kept in hand on extracted routes
+set eco_setup_margin 25                ;# ps of setup kept in hand on extracted routes
+set eco_weak_driver_cap 20             ;# fF that a BUFx2 or x3 may drive before it is sized up
+set eco_weak_driver_slack 40           ;# ps of setup slack under which they are
+set eco_cap_released 1000              ;# fF, above every cell's own limit
 set eco_slew_aim 270                   ;# ps, slew above which a driver is sized up
 set library_slew_limit 320             ;# ps, the cells' default_max_transition at SS
 set eco_receiver_cell BUFx6f_ASAP7_75t_R ;# buffer at the far end of a net across the tile row

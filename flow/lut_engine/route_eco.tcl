@@ -28,7 +28,37 @@ set before [list [sta::worst_slack -max -scene ss] [sta::worst_slack -min -scene
 set state [layout_state]
 global_route -start_incremental
 
-# Timing first, on the extracted routes as they stand. The slew mends below
+# Weak buffers and inverters that repair left on long wires of nearly
+# critical paths are sized up first: a BUFx2 on 28 fF of the drain
+# collector's wiring gave its gate a 164 ps edge, and sign-off's extraction
+# read that path 17 ps slower than the flow's did, one endpoint 1.7 ps
+# short. Sized up wherever they stood, 300 such cells moved their neighbours
+# and sent 9,461 nets to the router again.
+set_max_capacitance $eco_weak_driver_cap [current_design]
+with_output_to_variable text {report_check_types -max_capacitance -violators}
+set_max_capacitance $eco_cap_released [current_design]
+set strengthened 0
+foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+        continue
+    }
+    set cell [get_cells -quiet -of_objects [get_pins -quiet $name]]
+    if {$cell eq ""} {
+        continue
+    }
+    set inst [$block findInst [get_full_name $cell]]
+    set slack [get_property [get_pins $name] slack_max]
+    if {$inst eq "NULL" || [$inst isDoNotTouch] || ![string is double -strict $slack] || $slack > $eco_weak_driver_slack} {
+        continue
+    }
+    if {[regexp {^(BUF|INV)x([123])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> kind size vt]} {
+        $inst swapMaster [[ord::get_db] findMaster [expr {$kind eq "BUF" ? "BUFx6f_ASAP7_75t_$vt" : "INVx5_ASAP7_75t_$vt"}]]
+        incr strengthened
+    }
+}
+puts "route eco: $strengthened weak drivers of long wires sized up"
+
+# Timing next, on the extracted routes as they stand. The slew mends below
 # touch only nets with time to spare.
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
@@ -77,6 +107,13 @@ foreach line [split $text \n] {
         -buffer_name eco_receiver -net_name eco_receiver]
     set_dont_touch $receiver
     lappend received [get_full_name $net]
+
+    # The long wire keeps its slow edge at the receiver's input unless its
+    # driver is strong: one receiver behind a BUFx2 saw 334 ps.
+    set driver [$block findInst [get_full_name [get_cells -of_objects $source]]]
+    if {[regexp {^(BUF|INV)x[^_]+_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> kind vt]} {
+        $driver swapMaster [[ord::get_db] findMaster [expr {$kind eq "BUF" ? "BUFx12f_ASAP7_75t_$vt" : "INVx11_ASAP7_75t_$vt"}]]
+    }
 }
 puts "route eco: [llength $received] nets across the tile row end at a receiving buffer"
 
