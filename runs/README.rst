@@ -23,10 +23,15 @@ tile, new virus       lut_tile     GDS, sign-off    0        0        +6.2 (FF) 
 top route 1           lut_engine   GDS, sign-off    −145.4   −5,825   −18.5 FF   0         59141  5,794            top_signoff.rst
 top route 2           lut_engine   GDS, sign-off    −801.0   −19,730  −11.1 FF   0         n/a    n/a              top_signoff.rst
 top route 3           lut_engine   GDS, sign-off    −92.9    −3,162   −24.1 FF   0         0      5,275            top_signoff.rst
+top run 9             lut_engine   GDS, part        −123.3   −5,809   −19.4 FF   0         n/a    n/a              top_clock.rst
+top run 12            lut_engine   GDS, part        met      0        −24.2 SS   0         n/a    n/a              top_clock.rst
+top run 17            lut_engine   GDS, sign-off    +14.8    0        +5.1 FF    0         0      5,657.6          top_clock.rst
+top run 22            lut_engine   GDS, sign-off    +12.5    0        +3.6 TT    0         0      5,558.0          top_clock.rst
 ====================  ===========  ===============  =======  =======  =========  ========  =====  ===============  ======================
 
 "(est)" marks the synthesis tool's own estimate with ideal clocks and no
-wires. The placement row has ideal clocks at SS only. The route rows
+wires. "part" marks a sign-off run with ``--only``; "met" marks a slack of
+zero or more, whose figure the run did not record. The placement row has ideal clocks at SS only. The route rows
 are sign-off's figures with extracted parasitics at SS (setup) and FF (hold,
 the worse of the two modes). The DRC column counts markers of rules that
 stock blocks do not break.
