@@ -292,6 +292,8 @@ worst instance, tile budget of 0.6%   2.22% (tile 0)   2.31% (tile 0)   3%
 
 The instance figures add the tile's budget of 0.6% in place of its own drop, which was not measured for that run. The stand-in has the earlier outline of 56 × 168 um, so the study is repeated on the real tile abstract with the tile's own drop. Hot spots are cleared with added straps and vias and by spreading clock buffers, with routing and timing held.
 
+On the routed top the drop first came to 1.87% on VDD and 1.95% on VSS, at piles of clock buffers that the tree builder had left at the edges of the sequencer region. Wider M7 straps took 0.2 to 0.3 points off but moved timing (runs/top_signoff.rst). Spreading the buffers among their loads cleared both hot spots with the grid unchanged: sign-off gives 1.35% and 1.34%, and every instance rail holds at 1.59% or less at 1.25 times the virus power (runs/top_clock.rst).
+
 Clock tree
 ----------
 
@@ -303,10 +305,13 @@ Clock tree
 - Clock buffers are spread and kept off the densest PE rows, where they would add to the IR hot spots.
 - ``apb_clk`` has a small tree at the west end of the north band, behind its own ``clk_mux``.
 - Each ``clk_mux`` is an inverter and an AND-OR kit cell, so case analysis on ``test_mode`` stops the unselected clock. A mux left to synthesis became an OA222 whose consensus term passed ``scan_clk`` in function mode.
-- The tree is built in two passes: first the branches behind the clock gates, then the trunk from the ports through the muxes, which then sees the delay behind each gate.
+- The trunk is our own: from the core mux at the centre of the north band, equal halving branches run along the band to one tap above each tile's clock pin, and each tap feeds a second tap in the south band below its tile. A tap drives its tile's pin directly.
+- The top's registers are grouped by tile column and band, and each clock gate is a branch of its own. A chain of delay cells in front of each branch matches its registers' mean arrival to the tile's port registers, which see the clock the middle of the tile view's shortest and longest clock tree paths after the pin. The matching is done on the placement and again on the global routes, to within half a delay cell (9 ps). A branch later than its tile is fed from higher up the trunk.
+- Registers on paths from or to the data ports form groups of their own, matched like the rest, so that they stay within the port skew of 35.5 ps.
+- The core reset synchronizer leads its tile by 25 ps, because its paths to the drain counters at the far side of the tile row are the top's longest. It also reaches ``res_valid`` through the port's reset gate, so its lead stays within the port skew of 35.5 ps.
 - In shift both trees carry ``scan_clk``. A chain of delay cells on the APB mux's ``scan_clk`` input matches the APB tree to the core tree there, so the functional paths between the two trees hold in shift without buffers that would break their bound in function.
 
-The routed top meets the 120 ps across the hierarchy but not the 20 ps at the boundary pairs, because its registers spread over about 115 ps once routed (runs/top_signoff.rst). A structure of our own, with one tap per tile that drives the tile pin and, behind a matched delay, the registers facing that tile, is the planned fix.
+With the tree builder's own structure the routed registers spread over 110 to 190 ps and the boundary pairs differed by up to 132 ps (runs/top_signoff.rst). The structure above brings the boundary pairs to within about 20 ps at FF and 40 ps at SS, and the skew across the hierarchy to 99 ps (runs/top_clock.rst).
 
 Verification
 ------------
