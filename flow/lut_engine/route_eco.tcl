@@ -89,7 +89,8 @@ foreach line [split $text \n] {
     }
     set source [get_pins -quiet -of_objects $net -filter "direction == output"]
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {$source eq "" || [llength $loads] == 0} {
+    set db_net [$block findNet [get_full_name $net]]
+    if {$source eq "" || [llength $loads] == 0 || $db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
         continue
     }
     set xs [lmap pin $loads {lindex [pin_place $pin] 0}]
