@@ -102,7 +102,12 @@ What is left
   registers spread over 15 ps, and the top's branches scale from SS to FF a
   little less than the tile's tree does, so that at FF the tile's index
   registers see the clock up to 24 ps after the top's registers facing them.
-  A finer last step in the chains would narrow it.
+  Aiming every branch 5 ps after its tile at SS (run 23, a trial) put all
+  3,504 pairs within 20 ps (17.1 ps at SS, 18.8 ps at FF, flat timing), but
+  the later launch cost the table bus to tile 0 its setup at sign-off
+  (``tbl_row[3]``, -5.7 ps, one endpoint), so the trial was taken back. The
+  next step is more setup slack on the table bus and the other paths from
+  the centre to the outer tiles, then the same bias.
 - Hold buffers on tile pin nets: 6,765 on 3,504 pins, up to 4 on one. Of
   these, 812 a tile (6,496 in all) stand inside the tiles, between their
   input pins and first registers: the tile repaired hold at its own ports
