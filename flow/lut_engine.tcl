@@ -50,6 +50,7 @@ set scan_column_width 2.0                  ;# um, columns of the serpentine in e
 
 set placement_density 0.60
 set placement_seed 1
+set broadcast_buffer BUFx6f_ASAP7_75t_L   ;# trunk buffer above each tile, one tile pitch apart
 
 # CLOCK TREE
 

@@ -2,6 +2,11 @@ source flow/setup.tcl
 
 open_stage scan_stitch
 source flow/lut_engine/bands.tcl
+source flow/lut_engine/broadcast.tcl
+
+# BROADCAST TRUNKS
+
+build_broadcast_trunks $broadcast_buffer
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 
@@ -27,6 +32,11 @@ if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
     source $::env(REPAIR_HOOK)
 }
 foreach round {1 2} {
+    estimate_parasitics -placement
+    settle_band_hops 200
+    join_regions
+    detailed_placement
+
     estimate_parasitics -placement
     repair_timing -setup
     move_into_bands
