@@ -92,6 +92,7 @@ set hold_margin 8                      ;# ps above the 8 ps of hold uncertainty
 # repair's default cap of a fifth of the cells stopped it halfway.
 set hold_buffer_percent 50
 set eco_hold_margin 4                  ;# ps above the hold uncertainty, on extracted routes
+set eco_port_hold_guard 12             ;# ps, APB inputs in shift, repair only
 set eco_setup_margin 25                ;# ps of setup kept in hand on extracted routes
 set eco_weak_driver_cap 20             ;# fF that a BUFx2 or x3 may drive before it is sized up
 set eco_weak_driver_slack 40           ;# ps of setup slack under which they are
