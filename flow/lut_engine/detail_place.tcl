@@ -43,6 +43,12 @@ foreach round {1 2} {
     join_regions
     detailed_placement
 }
+# The last moves into the bands undo some of the last repair, so it ends
+# with a round that only sizes cells in place.
+estimate_parasitics -placement
+repair_timing -setup -skip_buffering -skip_remap -skip_cell_moves
+detailed_placement
+
 optimize_mirroring
 check_placement -verbose
 
