@@ -50,7 +50,6 @@ set scan_column_width 2.0                  ;# um, columns of the serpentine in e
 
 set placement_density 0.60
 set placement_seed 1
-set broadcast_buffer BUFx6f_ASAP7_75t_L   ;# trunk buffer above each tile, one tile pitch apart
 
 # CLOCK TREE
 
@@ -92,7 +91,6 @@ set hold_margin 8                      ;# ps above the 8 ps of hold uncertainty
 # repair's default cap of a fifth of the cells stopped it halfway.
 set hold_buffer_percent 50
 set eco_hold_margin 4                  ;# ps above the hold uncertainty, on extracted routes
-set eco_port_hold_guard 12             ;# ps, APB inputs in shift, repair only
 set eco_setup_margin 25                ;# ps of setup kept in hand on extracted routes
 set eco_weak_driver_cap 20             ;# fF that a BUFx2 or x3 may drive before it is sized up
 set eco_weak_driver_slack 40           ;# ps of setup slack under which they are

@@ -61,15 +61,6 @@ puts "route eco: $strengthened weak drivers of long wires sized up"
 # Timing next, on the extracted routes as they stand. The slew mends below
 # touch only nets with time to spare.
 repair_timing -setup -setup_margin $eco_setup_margin
-
-# In shift the APB inputs reach their registers behind the APB tree's delay
-# chain, some 60 ps after the mean arrival. Sign-off counts the port delays
-# from a register about 10 ps earlier than the flow's reference, and one of
-# these inputs missed hold there by 0.4 ps at SS, so their hold is repaired
-# against an input that may change this much earlier. The setting lives in
-# this session only.
-set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}]
-set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$eco_port_hold_guard}] -add_delay $apb_inputs
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 
 # A slow net that crosses the tile row, where no repeater can stand, gets a
@@ -79,14 +70,10 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buff
 # again, after the ECO's own moves. Only nets with setup slack to spare get
 # one, so that no critical path takes its delay, and the buffer is kept from
 # later repairs, which would take it out again.
-
-# A tile's pins lie at its north and south edges, far from its origin.
 proc pin_place {pin} {
     set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
-    set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
-    set box [$iterm getBBox]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    return [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
 }
 set tile_height [expr {[[[ord::get_db] findMaster $tile_master] getHeight] / double([$block getDbUnitsPerMicron])}]
 set_max_transition $eco_crossing_slew_aim [current_design]
@@ -103,26 +90,13 @@ foreach line [split $text \n] {
     set source [get_pins -quiet -of_objects $net -filter "direction == output"]
     set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
     set db_net [$block findNet [get_full_name $net]]
-    if {$source eq "" || [llength $loads] == 0 || $db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"
-        || [$db_net isDoNotTouch]} {
-        continue
-    }
-    # Buffers cannot go in front of a kept cell, such as a clock gate
-    set kept [lmap pin [concat $source $loads] {
-        expr {[[$block findInst [get_full_name [get_cells -of_objects $pin]]] isDoNotTouch] ? 1 : [continue]}
-    }]
-    if {[llength $kept]} {
+    if {$source eq "" || [llength $loads] == 0 || $db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
         continue
     }
     set xs [lmap pin $loads {lindex [pin_place $pin] 0}]
     set ys [lmap pin $loads {lindex [pin_place $pin] 1}]
     set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-
-    # Halfway along the band to the driver, so that the long wire shares its
-    # run along the band with the receiver. A BUFx16f in the north band 94 um
-    # along from its receiver still gave it 325 ps at sign-off.
-    set x [expr {($x + [lindex [pin_place $source] 0]) / 2}]
     if {abs($y - [lindex [pin_place $source] 1]) < $tile_height / 2} {
         continue
     }
@@ -136,11 +110,10 @@ foreach line [split $text \n] {
     lappend received [get_full_name $net]
 
     # The long wire keeps its slow edge at the receiver's input unless its
-    # driver is strong: one receiver behind a BUFx2 saw 334 ps, and one
-    # behind a BUFx12f, 230 um from the north band, 333 ps at sign-off.
+    # driver is strong: one receiver behind a BUFx2 saw 334 ps.
     set driver [$block findInst [get_full_name [get_cells -of_objects $source]]]
     if {[regexp {^(BUF|INV)x[^_]+_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> kind vt]} {
-        $driver swapMaster [[ord::get_db] findMaster [expr {$kind eq "BUF" ? "BUFx16f_ASAP7_75t_$vt" : "INVx13_ASAP7_75t_$vt"}]]
+        $driver swapMaster [[ord::get_db] findMaster [expr {$kind eq "BUF" ? "BUFx12f_ASAP7_75t_$vt" : "INVx11_ASAP7_75t_$vt"}]]
     }
 }
 puts "route eco: [llength $received] nets across the tile row end at a receiving buffer"
@@ -168,7 +141,7 @@ foreach line [split $text \n] {
     }
     set inst [$block findInst [get_full_name [get_cells -of_objects $source]]]
     set master [[$inst getMaster] getName]
-    if {[$inst isDoNotTouch] || ![regexp {^(BUF|INV)x[^_]+_ASAP7_75t_(\w+)$} $master -> kind vt]} {
+    if {![regexp {^(BUF|INV)x[^_]+_ASAP7_75t_(\w+)$} $master -> kind vt]} {
         lappend left $master
         continue
     }
