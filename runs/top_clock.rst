@@ -116,7 +116,9 @@ What is left
   with 27 ps to spare at FF flat.
 - The placed top with ideal clocks misses the -35 ps gate at -80.7 ps
   (``make top_timing``), on the drain collector's credit paths and the table
-  bus to tile 0; routed, both close.
+  bus to tile 0; routed, both close. Runs 25 to 33 (runs/top_broadcast.rst)
+  met the gate and brought the boundary skew to 17.8 and 20.6 ps, but
+  failed sign-off on slew and were taken back.
 - A third round of matching on the extracted routes, in the ECO stage
   (run 16), moved the top's latest register from 510 to 549 ps once routed
   again, with setup at -10.5 ps and hold at -2.3 ps at FF, so it was taken
