@@ -21,7 +21,7 @@ BLOCK_GDS := $(TILE_BUILD)/lut_tile.gds
 # The views enter every stage stamp, so new views rerun the layout, and so
 # do the band procedures, the corners and the clock matching that several of
 # the top's stages share.
-LAYOUT_INPUTS += $(TILE_LEF) $(TILE_LIB) $(TILE_LIB_FAST) flow/lut_engine/bands.tcl flow/lut_engine/corners.tcl \
+LAYOUT_INPUTS += $(TILE_LEF) $(TILE_LIB) $(TILE_LIB_FAST) flow/lut_engine/bands.tcl flow/lut_engine/broadcast.tcl flow/lut_engine/corners.tcl \
 	flow/lut_engine/clock_match.tcl $(REPAIR_HOOK)
 
 $(BUILD_DIR)/floorplan.stamp: $(TILE_LEF)

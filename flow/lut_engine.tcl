@@ -50,6 +50,7 @@ set scan_column_width 2.0                  ;# um, columns of the serpentine in e
 
 set placement_density 0.60
 set placement_seed 1
+set broadcast_buffer BUFx6f_ASAP7_75t_L   ;# trunk buffer above each tile, one tile pitch apart
 
 # CLOCK TREE
 
@@ -91,6 +92,7 @@ set hold_margin 8                      ;# ps above the 8 ps of hold uncertainty
 # repair's default cap of a fifth of the cells stopped it halfway.
 set hold_buffer_percent 50
 set eco_hold_margin 4                  ;# ps above the hold uncertainty, on extracted routes
+set eco_port_hold_guard 12             ;# ps, APB inputs in shift, repair only
 set eco_setup_margin 25                ;# ps of setup kept in hand on extracted routes
 set eco_weak_driver_cap 20             ;# fF that a BUFx2 or x3 may drive before it is sized up
 set eco_weak_driver_slack 40           ;# ps of setup slack under which they are
@@ -100,6 +102,9 @@ set library_slew_limit 320             ;# ps, the cells' default_max_transition 
 set eco_receiver_cell BUFx6f_ASAP7_75t_R ;# buffer at the far end of a net across the tile row
 set eco_crossing_slew_aim 200          ;# ps, slew above which such a net gets one
 set eco_receiver_slack 100             ;# ps of setup slack that such a net must have
+set eco_late_receiver_slack 50         ;# ps, the same on the second round, for nets still over
+set eco_cluster_distance 80            ;# um along the band from its driver, beyond which a slow load
+set eco_cluster_reach 60               ;# um, gets a receiver shared with the loads this close to it
 
 # FILL
 

@@ -40,7 +40,9 @@ proc far_pins {net from seen_name} {
     return $heights
 }
 
-proc move_into_bands {} {
+# Middle of the tile row, lowest row of the north band and highest row of the
+# south band, in database units.
+proc band_edges {} {
     set block [ord::get_db_block]
     set tile_low {}
     set tile_high {}
@@ -52,7 +54,6 @@ proc move_into_bands {} {
     }
     set tile_low [tcl::mathfunc::min {*}$tile_low]
     set tile_high [tcl::mathfunc::max {*}$tile_high]
-    set middle [expr {($tile_low + $tile_high) / 2}]
     set north_edge {}
     set south_edge {}
     foreach row [$block getRows] {
@@ -63,12 +64,21 @@ proc move_into_bands {} {
             lappend south_edge $y
         }
     }
-    set north_edge [tcl::mathfunc::min {*}$north_edge]
-    set south_edge [tcl::mathfunc::max {*}$south_edge]
+    return [list [expr {($tile_low + $tile_high) / 2}] \
+                [tcl::mathfunc::min {*}$north_edge] [tcl::mathfunc::max {*}$south_edge]]
+}
+
+# Cells that settle_band_hops placed keep their band.
+set settled_cells {}
+
+proc move_into_bands {} {
+    set block [ord::get_db_block]
+    lassign [band_edges] middle north_edge south_edge
 
     set moved 0
     foreach inst [$block getInsts] {
-        if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"} {
+        if {[$inst isFixed] || [[$inst getMaster] getType] ne "CORE"
+            || [dict exists $::settled_cells [$inst getName]]} {
             continue
         }
         set y [[$inst getBBox] yMin]
@@ -103,6 +113,70 @@ proc move_into_bands {} {
         incr moved
     }
     puts "moved $moved cells to the edge of their band"
+}
+
+# Gates that share nets vote one another into a band, whatever their
+# timing. A path that leaves one band, passes gates in the other and comes
+# back crosses the tile row twice in a cycle, as the drain collector's pop
+# through the credit gates did. The free cells of such a detour go to the
+# edge of the band that the path starts and ends in, unless other failing
+# paths want them where they are. They leave the region that they had
+# joined, and join the one they land in before legalization.
+proc settle_band_hops {paths} {
+    set block [ord::get_db_block]
+    lassign [band_edges] middle north_edge south_edge
+
+    set wanted {}
+    foreach path [find_timing_paths -path_delay max -group_path_count $paths -endpoint_path_count 1 -slack_max 0] {
+        set cells {}
+        set bands {}
+        foreach point [get_property $path points] {
+            set inst [$block findInst [lindex [split [get_full_name [get_property $point pin]] /] 0]]
+            if {$inst eq "NULL" || [lindex $cells end] eq $inst} {
+                continue
+            }
+            lappend cells $inst
+            if {[[$inst getMaster] getType] eq "BLOCK"} {
+                lappend bands tile
+            } else {
+                lappend bands [expr {[lindex [$inst getLocation] 1] > $middle ? "north" : "south"}]
+            }
+        }
+
+        set first 0
+        for {set index 1} {$index <= [llength $cells]} {incr index} {
+            if {$index < [llength $cells] && [lindex $bands $index] eq [lindex $bands $first]} {
+                continue
+            }
+            set before [lindex $bands [expr {$first - 1}]]
+            set after [lindex $bands $index]
+            if {$first > 0 && $before eq $after && $before ne "tile" && [lindex $bands $first] ne "tile"} {
+                foreach inst [lrange $cells $first [expr {$index - 1}]] {
+                    if {![$inst isFixed] && [$inst findITerm CLK] eq "NULL"} {
+                        dict lappend wanted [$inst getName] $before
+                    }
+                }
+            }
+            set first $index
+        }
+    }
+
+    set moved 0
+    dict for {name bands} $wanted {
+        set bands [lsort -unique $bands]
+        if {[llength $bands] != 1} {
+            continue
+        }
+        set inst [$block findInst $name]
+        set group [$inst getGroup]
+        if {$group ne "NULL"} {
+            $group removeInst $inst
+        }
+        $inst setLocation [[$inst getBBox] xMin] [expr {$bands eq "north" ? $north_edge : $south_edge}]
+        dict set ::settled_cells $name 1
+        incr moved
+    }
+    puts "moved $moved cells of band detours to the band of their path"
 }
 
 # Cells that the steps add (port, repair, hold and clock buffers) belong to no

@@ -122,6 +122,12 @@ proc tile_targets {tiles} {
     return $targets
 }
 
+# Registers that drive a broadcast trunk aim at the middle of the tiles'
+# earliest and latest port registers.
+proc broadcast_target {targets} {
+    return [expr {([tcl::mathfunc::min {*}$targets] + [tcl::mathfunc::max {*}$targets]) / 2}]
+}
+
 # The core reset's synchronizer reaches some 4,000 registers in both bands
 # in one cycle, and its paths to the drain counters in the south band were
 # the top's longest. Its registers see the clock this much before their
@@ -255,7 +261,12 @@ proc match_clock_branches {stage estimate before after} {
         set gaps [dict create]
         foreach branch $branches {
             lassign $branch name column head chain registers
-            dict set gaps $name [expr {[lindex $targets $column] - [mean_arrival $registers ss clk] - [branch_lead $name]}]
+            if {[string match clock_group_*_broadcast_* $name]} {
+                set target [broadcast_target $targets]
+            } else {
+                set target [lindex $targets $column]
+            }
+            dict set gaps $name [expr {$target - [mean_arrival $registers ss clk] - [branch_lead $name]}]
         }
         set sorted [lsort -real [dict values $gaps]]
         set arrivals [lmap tile $tiles {mean_arrival [get_pins [$tile getName]/clk] ss clk}]

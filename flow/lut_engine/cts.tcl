@@ -169,8 +169,41 @@ foreach pin [concat [get_fanout -from [get_ports $data_inputs] -endpoints_only -
     }
 }
 puts "port registers: [dict size $port_registers]"
+
+# Registers that drive a broadcast trunk face all eight tiles. In the groups
+# of their columns the table builder's registers spread over 30 ps, and
+# each group was matched to one tile, so they form groups of their own,
+# matched to the mean of the tiles (flow/lut_engine/clock_match.tcl).
+proc drives_broadcast {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend nets [$iterm getNet]
+        }
+    }
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {[$iterm isOutputSignal] || $load eq $inst} {
+                    continue
+                }
+                if {[string match broadcast_* [$load getName]]} {
+                    return 1
+                }
+                if {[regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+                    lappend next [[$load findITerm Y] getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return 0
+}
 set sinks [dict create]
 set gates {}
+set broadcast_sinks {}
 foreach iterm [$core_net getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] || $inst eq $driver} {
@@ -192,6 +225,8 @@ foreach iterm [$core_net getITerms] {
     set region [$inst getGroup]
     if {[string match $clock_lead_cells [$inst getName]]} {
         dict lappend sinks lead_$column $iterm
+    } elseif {[drives_broadcast $inst]} {
+        lappend broadcast_sinks $iterm
     } elseif {[dict exists $port_registers [string map {\\ {}} [$inst getName]]]} {
         dict lappend sinks ${side}_ports_$column $iterm
     } elseif {$region ne "NULL"} {
@@ -199,6 +234,20 @@ foreach iterm [$core_net getITerms] {
     } else {
         dict lappend sinks ${side}_$column $iterm
     }
+}
+
+# The broadcast registers stand at the centre, on both sides of a column
+# edge, and form one group on the column of their middle.
+if {[llength $broadcast_sinks]} {
+    set xs [lmap iterm $broadcast_sinks {expr {([[[$iterm getInst] getBBox] xMin] + [[[$iterm getInst] getBBox] xMax]) / 2}}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set column 0
+    foreach edge $column_edges {
+        if {$x >= $edge} {
+            incr column
+        }
+    }
+    dict set sinks north_broadcast_$column $broadcast_sinks
 }
 
 # Each branch: its name, column, the pin that its delay goes in front of,

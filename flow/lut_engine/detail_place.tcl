@@ -2,6 +2,11 @@ source flow/setup.tcl
 
 open_stage scan_stitch
 source flow/lut_engine/bands.tcl
+source flow/lut_engine/broadcast.tcl
+
+# BROADCAST TRUNKS
+
+build_broadcast_trunks $broadcast_buffer
 
 # PORT BUFFERS AND ELECTRICAL REPAIR
 
@@ -28,11 +33,22 @@ if {[info exists ::env(REPAIR_HOOK)] && $::env(REPAIR_HOOK) ne ""} {
 }
 foreach round {1 2} {
     estimate_parasitics -placement
+    settle_band_hops 200
+    join_regions
+    detailed_placement
+
+    estimate_parasitics -placement
     repair_timing -setup
     move_into_bands
     join_regions
     detailed_placement
 }
+# The last moves into the bands undo some of the last repair, so it ends
+# with a round that only sizes cells in place.
+estimate_parasitics -placement
+repair_timing -setup -skip_buffering -skip_remap -skip_cell_moves
+detailed_placement
+
 optimize_mirroring
 check_placement -verbose
 

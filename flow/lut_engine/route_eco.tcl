@@ -61,135 +61,226 @@ puts "route eco: $strengthened weak drivers of long wires sized up"
 # Timing next, on the extracted routes as they stand. The slew mends below
 # touch only nets with time to spare.
 repair_timing -setup -setup_margin $eco_setup_margin
+
+# In shift the APB inputs reach their registers behind the APB tree's delay
+# chain, some 60 ps after the mean arrival. Sign-off counts the port delays
+# from a register about 10 ps earlier than the flow's reference, and one of
+# these inputs missed hold there by 0.4 ps at SS, so their hold is repaired
+# against an input that may change this much earlier. The setting lives in
+# this session only.
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* apb_pstrb* apb_pprot*}]
+set_input_delay {*}[at_mean_arrival scan_clk] -min [expr {-$eco_port_hold_guard}] -add_delay $apb_inputs
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 
-# A slow net that crosses the tile row, where no repeater can stand, gets a
-# receiving buffer among its loads, so that the long wire ends at one input.
-# Sized up in place, a BUFx12f in the north band still gave 16 scan enable
-# pins of a drain capture row 362 ps at sign-off once the net was routed
-# again, after the ECO's own moves. Only nets with setup slack to spare get
-# one, so that no critical path takes its delay, and the buffer is kept from
-# later repairs, which would take it out again.
+# SLEW ACROSS THE TILE ROW
+
+# A tile's pins lie at its north and south edges, far from its origin.
 proc pin_place {pin} {
     set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+    set iterm [$inst findITerm [lindex [split [get_full_name $pin] /] end]]
+    set box [$iterm getBBox]
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    return [lmap value [$inst getLocation] {expr {double($value) / $dbu}}]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
-set tile_height [expr {[[[ord::get_db] findMaster $tile_master] getHeight] / double([$block getDbUnitsPerMicron])}]
-set_max_transition $eco_crossing_slew_aim [current_design]
-with_output_to_variable text {report_check_types -max_slew -violators}
-set received {}
-foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
-        continue
-    }
-    set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-    if {$net eq "" || [lsearch -exact $received [get_full_name $net]] >= 0} {
-        continue
-    }
-    set source [get_pins -quiet -of_objects $net -filter "direction == output"]
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    set db_net [$block findNet [get_full_name $net]]
-    if {$source eq "" || [llength $loads] == 0 || $db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
-        continue
-    }
-    set xs [lmap pin $loads {lindex [pin_place $pin] 0}]
-    set ys [lmap pin $loads {lindex [pin_place $pin] 1}]
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    if {abs($y - [lindex [pin_place $source] 1]) < $tile_height / 2} {
-        continue
-    }
-    set slack [get_property $source slack_max]
-    if {![string is double -strict $slack] || $slack < $eco_receiver_slack} {
-        continue
-    }
-    set receiver [insert_buffer -buffer_cell $eco_receiver_cell -load_pins $loads -location [list $x $y] \
-        -buffer_name eco_receiver -net_name eco_receiver]
-    set_dont_touch $receiver
-    lappend received [get_full_name $net]
 
-    # The long wire keeps its slow edge at the receiver's input unless its
-    # driver is strong: one receiver behind a BUFx2 saw 334 ps.
-    set driver [$block findInst [get_full_name [get_cells -of_objects $source]]]
-    if {[regexp {^(BUF|INV)x[^_]+_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> kind vt]} {
-        $driver swapMaster [[ord::get_db] findMaster [expr {$kind eq "BUF" ? "BUFx12f_ASAP7_75t_$vt" : "INVx11_ASAP7_75t_$vt"}]]
+proc slew_violators {aim} {
+    set_max_transition $aim [current_design]
+    with_output_to_variable text {report_check_types -max_slew -violators}
+    set_max_transition $::library_slew_limit [current_design]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
     }
+    return $pins
 }
-puts "route eco: [llength $received] nets across the tile row end at a receiving buffer"
+
+# A slow net that crosses the tile row, where no repeater can stand, gets a
+# receiving buffer for its loads on the far side, so that the long wire ends
+# at one input. The buffer stands right across the row from the driver, so
+# that the strong driver takes only the crossing and the receiver the run
+# along the band. A receiver at the middle of the far loads left 316 um of
+# wire behind a BUFx16f and 453 ps at its input. Only nets with setup slack
+# to spare get one, so that no critical path takes its delay, and the buffer
+# is kept from later repairs, which would take it out again. On the second
+# round, a load that is still slow and far along the band from its driver
+# gets a receiver among its neighbours, and a receiver that is itself slow
+# moves across from its driver.
+proc add_receivers {pins min_slack late} {
+    global eco_receiver_cell eco_cluster_reach eco_cluster_distance
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set tile_middle [expr {[lindex [band_edges] 0] / double($dbu)}]
+    set received 0
+    set seen {}
+    foreach name $pins {
+        set pin [get_pins -quiet $name]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq "" || [dict exists $seen [get_full_name $net]]} {
+            continue
+        }
+        dict set seen [get_full_name $net] 1
+        set source [get_pins -quiet -of_objects $net -filter "direction == output"]
+        set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+        set db_net [$block findNet [get_full_name $net]]
+        if {$source eq "" || [llength $loads] == 0 || $db_net eq "NULL" || [$db_net getSigType] eq "CLOCK"
+            || [$db_net isDoNotTouch]} {
+            continue
+        }
+        set slack [get_property $source slack_max]
+        if {![string is double -strict $slack] || $slack < $min_slack} {
+            continue
+        }
+        lassign [pin_place $source] source_x source_y
+        set source_north [expr {$source_y > $tile_middle}]
+        set far [lmap load $loads {
+            expr {([lindex [pin_place $load] 1] > $tile_middle) != $source_north ? $load : [continue]}
+        }]
+        if {[llength $far]} {
+            set group $far
+            set x $source_x
+        } elseif {$late} {
+            lassign [pin_place $pin] pin_x pin_y
+            if {abs($pin_x - $source_x) < $eco_cluster_distance} {
+                continue
+            }
+            set group [lmap load $loads {
+                lassign [pin_place $load] load_x load_y
+                expr {abs($load_x - $pin_x) + abs($load_y - $pin_y) < $eco_cluster_reach ? $load : [continue]}
+            }]
+            if {[llength $group] == [llength $loads]} {
+                continue
+            }
+            set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex [pin_place $load] 0}]] / [llength $group]}]
+        } else {
+            continue
+        }
+
+        # Buffers cannot go in front of a kept cell, such as a clock gate
+        set kept [lmap load $group {
+            set inst [$block findInst [get_full_name [get_cells -of_objects $load]]]
+            expr {[$inst isDoNotTouch] ? $inst : [continue]}
+        }]
+        if {[llength $kept] == 1 && [llength $group] == 1 && [string match eco_receiver* [[lindex $kept 0] getName]]} {
+            set inst [lindex $kept 0]
+            $inst setLocation [expr {round($x * $dbu)}] [lindex [$inst getLocation] 1]
+            incr received
+            continue
+        }
+        if {[llength $kept]} {
+            continue
+        }
+        set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex [pin_place $load] 1}]] / [llength $group]}]
+        set receiver [insert_buffer -buffer_cell $eco_receiver_cell -load_pins $group -location [list $x $y] \
+            -buffer_name eco_receiver -net_name eco_receiver]
+        set_dont_touch $receiver
+        incr received
+
+        # The long wire keeps its slow edge at the receiver's input unless its
+        # driver is strong: one receiver behind a BUFx2 saw 334 ps.
+        set driver [$block findInst [get_full_name [get_cells -of_objects $source]]]
+        if {(![$driver isDoNotTouch] || [string match eco_receiver* [$driver getName]])
+            && [regexp {^(BUF|INV)x[^_]+_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> kind vt]} {
+            $driver swapMaster [[ord::get_db] findMaster [expr {$kind eq "BUF" ? "BUFx16f_ASAP7_75t_$vt" : "INVx13_ASAP7_75t_$vt"}]]
+        }
+    }
+    return $received
+}
 
 # Repeaters that repair put over the tiles, where no rows are, end up at one
 # end of their wire, so a BUFx2 in the north band drove the scan enable of a
 # drain capture row 170 um away with a 400 ps edge. The driver of every other
 # net whose slew comes within reach of the limit takes the largest buffer or
-# inverter of its kind.
-set_max_transition $eco_slew_aim [current_design]
-with_output_to_variable text {report_check_types -max_slew -violators}
-set upsized 0
-set left {}
-foreach line [split $text \n] {
-    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name]} {
-        continue
-    }
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} {
-        continue
-    }
-    set source [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    if {$source eq ""} {
-        continue
-    }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $source]]]
-    set master [[$inst getMaster] getName]
-    if {![regexp {^(BUF|INV)x[^_]+_ASAP7_75t_(\w+)$} $master -> kind vt]} {
-        lappend left $master
-        continue
-    }
-    set bigger [expr {$kind eq "BUF" ? "BUFx12f_ASAP7_75t_$vt" : "INVx11_ASAP7_75t_$vt"}]
-    if {$master ne $bigger} {
-        $inst swapMaster [[ord::get_db] findMaster $bigger]
-        incr upsized
-    }
-}
-puts "route eco: $upsized drivers upsized for slew, [llength $left] other drivers left as they are: [lsort -unique $left]"
-
-set_max_transition $library_slew_limit [current_design]
-
-join_regions
-detailed_placement
-check_placement -verbose
-
-# Every net at a cell that is new, resized or moved loses its wires, so
-# that the router takes its pins as they are now.
-set touched [dict create]
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $state $name] && [dict get $state $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-            dict set touched [$net getName] $net
+# inverter of its kind. Receivers are sized too, since this ECO owns them.
+proc upsize_drivers {pins} {
+    set block [ord::get_db_block]
+    set upsized 0
+    set left {}
+    foreach name $pins {
+        set source [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]] -filter "direction == output"]
+        if {$source eq ""} {
+            continue
+        }
+        set inst [$block findInst [get_full_name [get_cells -of_objects $source]]]
+        set master [[$inst getMaster] getName]
+        set own [string match eco_receiver* [$inst getName]]
+        if {([$inst isDoNotTouch] && !$own) || ![regexp {^(BUF|INV)x[^_]+_ASAP7_75t_(\w+)$} $master -> kind vt]} {
+            lappend left $master
+            continue
+        }
+        set bigger [expr {$kind eq "BUF" ? "BUFx16f_ASAP7_75t_$vt" : "INVx13_ASAP7_75t_$vt"}]
+        if {$master ne $bigger} {
+            $inst swapMaster [[ord::get_db] findMaster $bigger]
+            incr upsized
         }
     }
+    puts "route eco: $upsized drivers upsized for slew, [llength $left] other drivers left as they are: [lsort -unique $left]"
 }
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "route eco: [dict size $touched] nets routed again"
-global_route -end_incremental
 
-set violations_file $build/reports/route_eco_drc.rpt
-detailed_route -output_drc $violations_file -verbose 1
-set file [open $violations_file]
-set violations [regexp -all -line {^\s*violation type} [read $file]]
-close $file
-if {$violations > 0} {
-    error "$violations routing violations remain, see $violations_file"
+# Every net at a cell that is new, resized or moved loses its wires, so that
+# the router takes its pins as they are now.
+proc route_again {state} {
+    set block [ord::get_db_block]
+    join_regions
+    detailed_placement
+    check_placement -verbose
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $state $name] && [dict get $state $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "route eco: [dict size $touched] nets routed again"
+    global_route -end_incremental
+
+    set violations_file $::build/reports/route_eco_drc.rpt
+    detailed_route -output_drc $violations_file -verbose 1
+    set file [open $violations_file]
+    set violations [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    if {$violations > 0} {
+        error "$violations routing violations remain, see $violations_file"
+    }
+    return [dict size $touched]
+}
+
+set received [add_receivers [slew_violators $eco_crossing_slew_aim] $eco_receiver_slack 0]
+puts "route eco: $received nets across the tile row end at a receiving buffer"
+upsize_drivers [slew_violators $eco_slew_aim]
+set routed_again [route_again $state]
+
+# The new routes can be longer than the estimate that the checks above read:
+# in one run a scan enable net to a drain capture row came back at 490 ps.
+# The slew is read again on the extracted routes, and a second round sizes
+# the drivers and adds receivers where still needed.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set first_round_spef $build/reports/route_eco_first.spef
+write_spef $first_round_spef
+read_spef $first_round_spef
+file delete $first_round_spef
+set late_pins [slew_violators $eco_slew_aim]
+puts "route eco: [llength $late_pins] pins over $eco_slew_aim ps after the first reroute"
+if {[llength $late_pins]} {
+    set state [layout_state]
+    global_route -start_incremental
+    set late_received [add_receivers $late_pins $eco_late_receiver_slack 1]
+    puts "route eco: $late_received more nets end at a receiving buffer"
+    upsize_drivers [slew_violators $eco_slew_aim]
+    incr routed_again [route_again $state]
 }
 set antenna_violations [check_antennas -report_file $build/reports/route_eco_antenna.rpt]
 
@@ -201,6 +292,7 @@ write_verilog $build/route_eco.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/route_eco.spef
 read_spef $build/route_eco.spef
-write_stage_report route_eco [list router_violations $violations antenna_violations $antenna_violations \
-    nets_routed_again [dict size $touched] \
+set slew_over_aim [llength [slew_violators $eco_slew_aim]]
+write_stage_report route_eco [list router_violations 0 antenna_violations $antenna_violations \
+    nets_routed_again $routed_again pins_over_slew_aim $slew_over_aim \
     setup_ss_before [format %.1f [lindex $before 0]] hold_ff_before [format %.1f [lindex $before 1]]]
