@@ -83,6 +83,14 @@ proc pin_place {pin} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
+# A kept receiver of this ECO may be resized or moved, and stays kept
+proc resize {inst master} {
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch $kept
+}
+
 proc slew_violators {aim} {
     set_max_transition $aim [current_design]
     with_output_to_variable text {report_check_types -max_slew -violators}
@@ -164,7 +172,9 @@ proc add_receivers {pins min_slack late} {
         }]
         if {[llength $kept] == 1 && [llength $group] == 1 && [string match eco_receiver* [[lindex $kept 0] getName]]} {
             set inst [lindex $kept 0]
+            $inst setDoNotTouch 0
             $inst setLocation [expr {round($x * $dbu)}] [lindex [$inst getLocation] 1]
+            $inst setDoNotTouch 1
             incr received
             continue
         }
@@ -182,7 +192,7 @@ proc add_receivers {pins min_slack late} {
         set driver [$block findInst [get_full_name [get_cells -of_objects $source]]]
         if {(![$driver isDoNotTouch] || [string match eco_receiver* [$driver getName]])
             && [regexp {^(BUF|INV)x[^_]+_ASAP7_75t_(\w+)$} [[$driver getMaster] getName] -> kind vt]} {
-            $driver swapMaster [[ord::get_db] findMaster [expr {$kind eq "BUF" ? "BUFx16f_ASAP7_75t_$vt" : "INVx13_ASAP7_75t_$vt"}]]
+            resize $driver [expr {$kind eq "BUF" ? "BUFx16f_ASAP7_75t_$vt" : "INVx13_ASAP7_75t_$vt"}]
         }
     }
     return $received
@@ -211,7 +221,7 @@ proc upsize_drivers {pins} {
         }
         set bigger [expr {$kind eq "BUF" ? "BUFx16f_ASAP7_75t_$vt" : "INVx13_ASAP7_75t_$vt"}]
         if {$master ne $bigger} {
-            $inst swapMaster [[ord::get_db] findMaster $bigger]
+            resize $inst $bigger
             incr upsized
         }
     }
