@@ -28,6 +28,7 @@ top run 12            lut_engine   GDS, part        met      0        −24.2 SS
 top run 17            lut_engine   GDS, sign-off    +14.8    0        +5.1 FF    0         0      5,657.6          top_clock.rst
 top run 22            lut_engine   GDS, sign-off    +12.5    0        +3.6 TT    0         0      5,558.0          top_clock.rst
 top run 31            lut_engine   GDS, sign-off    +16.2    0        +9.4 FF    0         0      n/a              top_broadcast.rst
+top run 36            lut_engine   GDS, sign-off    +23.1    0        +9.4 FF    0         0      5,783.8          top_broadcast.rst
 ====================  ===========  ===============  =======  =======  =========  ========  =====  ===============  ======================
 
 "(est)" marks the synthesis tool's own estimate with ideal clocks and no

@@ -1,11 +1,12 @@
-Top broadcast trunks (runs 25 to 33, taken back)
-================================================
+Top broadcast trunks (runs 25 to 36)
+====================================
 
-These runs tried to meet the placement gate of the top (WNS no worse than
--35 ps at SS with ideal clocks) and the plan's boundary skew of 20 ps, on
-top of the signed-off flow of run 22. Both were met, but the whole sign-off
-then failed on slew, and the changes were taken back. The flow in the
-repository is again that of run 22, and its sign-off (SIGNOFF PASS) stands.
+These runs met the placement gate of the top (WNS no worse than -35 ps at SS
+with ideal clocks) and brought the flat boundary skew near the plan's 20 ps,
+on top of the signed-off flow of run 22. Run 31 failed the whole sign-off on
+slew, so its changes were taken back after run 33. Runs 34 to 36 brought
+them back with a second slew round in the routed ECO, and run 36 passes the
+whole sign-off. It is the flow in the repository.
 
 Cause
 -----
@@ -58,6 +59,9 @@ run  change                                      placed WNS, TNS   routed setup 
 31   run 29 and last sizing round, ECO changes   0.0, 0            +15.0, +9.4       17.8, 20.6       FAIL, slew 485 ps (16 pins)
 32   run 31, receivers for far loads only        0.0, 0            +22.4, +9.4       not run          slew 562 ps (``--only``)
 33   run 31, the ECO's receivers as in run 22    0.0, 0            +21.9, +9.4       not run          slew 454 ps (``--only``)
+34   run 31 again                                0.0, 0            +15.0, +9.4       not run          not run (slew 514 ps in flow)
+35   and slew read again after the reroute       0.0, 0            +22.4, +2.8       not run          not run (slew 453 ps in flow)
+36   and receivers across from their drivers     0.0, 0            +22.7, +9.4       17.8, 20.6       PASS
 ===  ==========================================  ================  ================  ===============  ===============================
 
 The placement gate held only at the committed placement seed. With seeds 2
@@ -85,11 +89,106 @@ in the ECO had used. Runs 32 and 33 changed only where the receivers go and
 still failed, so the cause is the order of the ECO's steps, not the
 placement of one buffer.
 
+Slew after the ECO's reroute (runs 34 to 36)
+--------------------------------------------
+
+Run 34 rebuilt run 31 and read the slew on the ECO's extracted routes. The
+worst pins were those of run 31's sign-off, 514 ps at ``load_slew25537/A``.
+Its net ran 311 um from a receiving buffer in the south band to loads in
+both bands. The receiver had been placed at the middle of all of its net's
+loads, north and south alike, and halfway along the band to the driver.
+
+Run 35 put a receiver only in front of the loads on the far side of the tile
+row, at the middle of those loads, and read the slew again after the
+reroute, with a second round of driver sizing and receivers. Seven pins were
+still over the ECO's aim of 270 ps, the worst 453 ps at a receiver's input.
+Its driver, a BUFx16f, stood 80 um along the band from the receiver and also
+drove a load 120 um the other way, so it drove 316 um of wire. The second
+round changed nothing, because it did not put a buffer in front of a kept
+receiver.
+
+Run 36 places each receiver straight across the row from its driver, so
+that the driver takes only the crossing and the receiver the run along the
+band. On the second round a slow receiver moves across from its driver, and
+a slow load far along the band from its driver gets a receiver among its
+neighbours. The first round added 182 receivers and left 12 pins over
+270 ps. The second added 6 receivers and routed 44 nets again, and no pin
+was left over 270 ps.
+
+Sign-off lines of run 36 (``signoff run signoff/lut_engine.toml --record``)::
+
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  clocks       13 of 13 items passed
+    PASS  power        4 of 4 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS lut_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures are in ``signoff.csv``: setup +23.1 ps at SS (``res_ready`` to
+the result register), hold +9.4 ps at FF in both modes, port skew 17.9 ps
+against 35.5 ps, a drop of 1.25% on VDD and 1.28% on VSS at virus power,
+211.4 mW and 38,664 placed cells. A rebuild from the repository gave the
+same GDS and netlist, byte for byte. The project's own checks on it:
+
+==========================================  ==================  =======
+check                                       run 36              limit
+==========================================  ==================  =======
+placed WNS at SS, ideal clocks              0.0 ps              -35 ps
+flat setup SS, hold FF                      +7.7 ps, +8.5 ps    0
+hold across tile pins FF                    +28.5 ps            0
+skew across the hierarchy SS, FF            32.4 ps, 28.6 ps    120 ps
+boundary skew SS, FF                        17.8 ps, 20.6 ps    20 ps
+hold buffers on a tile pin net              up to 4             1
+IR per instance at 1.25 x virus power       1.58% (tile 2 VSS)  3%
+SLVT share of the top                       7.35%               28%
+==========================================  ==================  =======
+
+Scan shift through every chain, the four-state run, shift hold, the
+floorplan check and the routed equivalence pass as well.
+
 What is left
 ------------
 
-- The slew check of the routed ECO should run again on the new routes
-  after its reroute, with a second round of driver sizing. With that in
-  place the changes above can be tried again as one run.
-- The slices' control paths need the same treatment as the table bus if
-  the placement gate is to hold for other placement draws.
+- Flat boundary skew is 17.8 ps at SS and 20.6 ps at FF against 20 ps, with
+  3 of 3,504 pairs over at FF: tile 7's index slice registers and the table
+  builder's registers facing tile 3. Aiming the index slice and broadcast
+  branches 6 ps after their tiles (a trial on run 36) put FF within 19.7 ps,
+  but the branch of tile 2 then took one more delay cell and its pairs came
+  to -22.9 ps at SS, with flat setup at -4.8 ps. The matching's step of one
+  delay cell (about 19 ps at SS) leaves each branch up to 9 ps from its aim,
+  and this, not the aim, sets the figure.
+- The placement gate holds at the committed placement seed. Runs with seeds
+  2 and 3 gave -94.3 and -81.6 ps, on the index slices' control at tiles 0
+  and 1, which the sequencer's fire logic reaches in one cycle across 240 um.
+  Its gates zigzagged along the band: seven of them between x = 66 and
+  338 um on one path. Run 38 below cures that, but it is not adopted.
+
+Trials after run 36
+-------------------
+
+These ran on run 36's flow and were taken back, each for the reason given.
+
+===  ================================================  ==============  ===============  =========================
+run  change                                            placed WNS      boundary skew    outcome
+                                                       (seed 1)        SS, FF
+===  ================================================  ==============  ===============  =========================
+37   index slice and broadcast groups aimed 6 ps late  0.0             -22.9, 19.7      tile 2 took one more cell
+38   fire logic joins its fan-in region, ports count   0.0             24.9, 27.7       skew worse
+     in detour moves, detours settled before the
+     last sizing round
+39   run 38 and group drivers resized within half a    0.0             -24.9, 28.8      skew worse
+     delay cell
+===  ================================================  ==============  ===============  =========================
+
+Run 38 made the placement gate hold on other draws. At 4 threads, seeds 1 to
+4 gave -7.3, 0, 0 and 0 ps (run 36's flow gave -94.3 ps at seed 2). The gate
+that ANDs ``res_valid`` with the reset had gone to the north band at seed 3
+(-123.7 ps), and counting ports as band ends brought it back. But the new
+placement moved the broadcast group's branch, and its pairs at tile 3 came
+to 27.7 ps at FF. Run 39 let a branch within half a cell of its aim change
+its group driver's size. The global-route rounds of matching then ended
+between -14.9 and +9.9 ps, no narrower than before, because the estimates of
+one round moved by as much as the sizes did. Both were taken back, since
+either would trade the pending skew for the gate's margin on other seeds.

@@ -96,7 +96,12 @@ now does.
 What is left
 ------------
 
-- Boundary skew is within 20 ps but for 18 of 3,504 pairs at SS and 100 at
+Run 36 (runs/top_broadcast.rst) replaced run 22 as the signed-off top. It
+added trunks for the broadcast signals, one clock group for the broadcast
+registers and a second slew round in the ECO, and brought the boundary skew
+to 17.8 ps at SS and 20.6 ps at FF. What was left after run 22:
+
+- Boundary skew was within 20 ps but for 18 of 3,504 pairs at SS and 100 at
   FF. The matching leaves each
   branch within half a delay cell (9 ps) of its tile, the tile's own
   registers spread over 15 ps, and the top's branches scale from SS to FF a
@@ -105,20 +110,16 @@ What is left
   Aiming every branch 5 ps after its tile at SS (run 23, a trial) put all
   3,504 pairs within 20 ps (17.1 ps at SS, 18.8 ps at FF, flat timing), but
   the later launch cost the table bus to tile 0 its setup at sign-off
-  (``tbl_row[3]``, -5.7 ps, one endpoint), so the trial was taken back. The
-  next step is more setup slack on the table bus and the other paths from
-  the centre to the outer tiles, then the same bias.
+  (``tbl_row[3]``, -5.7 ps, one endpoint), so the trial was taken back.
 - Hold buffers on tile pin nets: 6,765 on 3,504 pins, up to 4 on one. Of
   these, 812 a tile (6,496 in all) stand inside the tiles, between their
   input pins and first registers: the tile repaired hold at its own ports
   against inputs that may change at the mean clock arrival (minimum input
   delay 0), with 5% derates on its 210 ps of tree. The boundary paths hold
-  with 27 ps to spare at FF flat.
-- The placed top with ideal clocks misses the -35 ps gate at -80.7 ps
+  with 27 ps to spare at FF flat. This is unchanged in run 36.
+- The placed top with ideal clocks missed the -35 ps gate at -80.7 ps
   (``make top_timing``), on the drain collector's credit paths and the table
-  bus to tile 0; routed, both close. Runs 25 to 33 (runs/top_broadcast.rst)
-  met the gate and brought the boundary skew to 17.8 and 20.6 ps, but
-  failed sign-off on slew and were taken back.
+  bus to tile 0. Run 36 meets it (WNS 0).
 - A third round of matching on the extracted routes, in the ECO stage
   (run 16), moved the top's latest register from 510 to 549 ps once routed
   again, with setup at -10.5 ps and hold at -2.3 ps at FF, so it was taken
