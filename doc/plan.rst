@@ -339,6 +339,8 @@ scan_clock   ``test_mode`` = 1 and ``scan_en`` = 0, both trees on ``scan_clk``, 
 
 All runs carry a handshake monitor that fails any transfer at an edge where its domain's reset is asserted, and an assertion that ``idx_ready`` stays high from a job's first to its last accepted index beat whenever K·B ≥ 9 and every source and the sink are ready. Only ``sustained`` and ``virus`` print the throughput figure, since sign-off requires 100 in every run that prints it. All twelve runs pass at ROWS = 10 in the simulator and in the sign-off bench check, and both throughput figures are 100. Sign-off power and IR use the ``virus`` run, which must draw at least 1.3 times the standard-cell power of ``sustained``.
 
+Sign-off's mutant check catches every one of its 30 mutants at the top and 19 of its 20 control mutants (run 36). The survivor holds the reset of the sideband pipes of one tile column at 1, so that the valid, swap, first and last stages are not cleared. The pipes shift in the tile's port registers every cycle, and those are cleared by the same reset, so the shortest legal core reset of 64 cycles flushes all nine stages with zeros. No run that keeps to the reset's minimum length can tell the mutant from the design, and we list it here rather than write a test that breaks that rule.
+
 Our own scripts cover what sign-off does not measure: a scan shift simulation through every chain of every tile and the top, a four-state simulation in which no control output is unknown after reset, flat timing across the hierarchy, boundary and tree skew, utilization and channel width, SLVT share, per-instance IR at 1.25 times the virus power, and a timing run on the routed netlist with ``scan_en`` free at SS and FF to check shift hold on the clock-gated flops.
 
 Budgets
