@@ -111,13 +111,14 @@ proc column_of {inst edges} {
 # The tile's port registers see the clock a tile insertion delay after its
 # pin, which the tile's Liberty view gives as its shortest and longest clock
 # tree paths against the slew at the pin. The aim is the middle of the two.
-proc tile_targets {tiles} {
+proc tile_targets {tiles {scene ss}} {
+    set view [expr {$scene eq "ss" ? $::env(TILE_LIB) : $::env(TILE_LIB_FAST)}]
     set targets {}
     foreach tile $tiles {
         set pin [get_pins [$tile getName]/clk]
         set slew [get_property $pin slew_max]
-        set insertion [expr {([liberty_tree_path $::env(TILE_LIB) min $slew] + [liberty_tree_path $::env(TILE_LIB) max $slew]) / 2}]
-        lappend targets [expr {[mean_arrival [list $pin] ss clk] + $insertion}]
+        set insertion [expr {([liberty_tree_path $view min $slew] + [liberty_tree_path $view max $slew]) / 2}]
+        lappend targets [expr {[mean_arrival [list $pin] $scene clk] + $insertion}]
     }
     return $targets
 }
@@ -257,22 +258,30 @@ proc match_clock_branches {stage estimate before after} {
     for {set round 1} {$round <= 6} {incr round} {
         uplevel #0 $estimate
         set targets [tile_targets $tiles]
+        set fast_targets [tile_targets $tiles ff]
         set branches [clock_branches]
         set gaps [dict create]
+        set fast_gaps [dict create]
+        set pins [lmap tile $tiles {get_pins [$tile getName]/clk}]
+        set fast_ratio [expr {[mean_arrival $pins ff clk] / [mean_arrival $pins ss clk]}]
         foreach branch $branches {
             lassign $branch name column head chain registers
             if {[string match clock_group_*_broadcast_* $name]} {
                 set target [broadcast_target $targets]
+                set fast_target [broadcast_target $fast_targets]
             } else {
                 set target [lindex $targets $column]
+                set fast_target [lindex $fast_targets $column]
             }
             dict set gaps $name [expr {$target - [mean_arrival $registers ss clk] - [branch_lead $name]}]
+            dict set fast_gaps $name [expr {$fast_target - [mean_arrival $registers ff clk] - [branch_lead $name] * $fast_ratio}]
         }
         set sorted [lsort -real [dict values $gaps]]
         set arrivals [lmap tile $tiles {mean_arrival [get_pins [$tile getName]/clk] ss clk}]
-        puts [format "clock match, %s round %d: tile pins %.1f to %.1f ps, %d branches %.1f to %.1f ps before their tiles" \
+        set fast_sorted [lsort -real [dict values $fast_gaps]]
+        puts [format "clock match, %s round %d: tile pins %.1f to %.1f ps, %d branches %.1f to %.1f ps before their tiles (FF %.1f to %.1f)" \
             $stage $round [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
-            [llength $branches] [lindex $sorted 0] [lindex $sorted end]]
+            [llength $branches] [lindex $sorted 0] [lindex $sorted end] [lindex $fast_sorted 0] [lindex $fast_sorted end]]
 
         # The delay of one cell, as the last round's cells gave it
         set gained 0.0
@@ -295,8 +304,29 @@ proc match_clock_branches {stage estimate before after} {
         foreach branch $branches {
             lassign $branch name column head chain
             set gap [dict get $gaps $name]
-            set cells [expr {int(round($gap / $step))}]
-            if {abs($gap) < max($clock_match, $step / 2) || $cells == 0} {
+            set fast_gap [dict get $fast_gaps $name]
+
+            # A branch that faces the tile's port registers takes the cell
+            # count that leaves it nearest its tile at the worse of SS and
+            # FF. The top's delay cells lose more of their delay at FF than
+            # the tile's tree, with its long wires, does, so such a branch
+            # matched at SS alone came up to 7 ps earlier at FF. Other
+            # branches are matched at SS, where their paths are timed.
+            if {![regexp {^clock_group_(north_index_slice|north_broadcast|south_drain_capture)_} $name]} {
+                set fast_gap [expr {$gap * $fast_ratio}]
+            }
+            set fast_step [expr {$step * $fast_ratio}]
+            set nearest [expr {int(round($gap / $step))}]
+            set cells 0
+            set best [expr {max(abs($gap), abs($fast_gap))}]
+            foreach count [list [expr {$nearest - 1}] $nearest [expr {$nearest + 1}]] {
+                set miss [expr {max(abs($gap - $count * $step), abs($fast_gap - $count * $fast_step))}]
+                if {$count != 0 && $miss < $best - 1.0} {
+                    set cells $count
+                    set best $miss
+                }
+            }
+            if {max(abs($gap), abs($fast_gap)) < $clock_match || $cells == 0} {
                 continue
             }
             if {$cells > 0} {
