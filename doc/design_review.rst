@@ -21,7 +21,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The top's IR share cannot be met with an ordinary mesh. At 3 to 5 W/mm² over the tile, a mesh that dropped 1.3% at 1.6 W/mm² drops 2.7 to 4% against the top's 1.8%, and same-rail bumps are 70.7 um apart, not 50.
      - high
      - M8 and M9 straps at least 2 um wide at a pitch of 10 um or less per rail, M7 over every tile, tile M5 and M6 sized for 0.6% at 5 W/mm², grid sized by an IR run on the first top floorplan.
-     - runs/ir_grid_study.rst sized the grid on the first floorplan with a stand-in tile. On the routed top the drop first missed the top's 1.8% (1.87% on VDD, 1.95% on VSS) at piles of clock buffers in the north band. With the tree's buffers moved among their loads, sign-off's drop at virus power is 1.25% (VDD) and 1.28% (VSS) on run 36, and ``make ir_instances`` gives 1.58% at worst (tile 2, VSS) against 3% per instance rail, with the tile's own 0.218% added (runs/top_broadcast.rst).
+     - runs/ir_grid_study.rst sized the grid on the first floorplan with a stand-in tile. On the routed top the drop first missed the top's 1.8% (1.87% on VDD, 1.95% on VSS) at piles of clock buffers in the north band. With the tree's buffers moved among their loads, sign-off's drop at virus power is 1.31% (VDD) and 1.37% (VSS) on run 41, and ``make ir_instances`` gives 1.58% at worst (tile 2, VSS) against 3% per instance rail, with the tile's own 0.218% added (runs/top_matching.rst).
    * - R3
      - At one plane, a rule that waits for the next K-step's tables stalls every K-step. Row 7 swaps at A+8, so its next table cannot be in place when ``idx_ready`` is decided at A+7, which costs one to four bubbles per K-step.
      - high
@@ -51,12 +51,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The 60 and 120 ps skew budgets fall on register-to-register crossings at the tile edge. At FF an LVT scan flop leaves about 6.5 ps of hold margin, so 60 ps of skew costs about five hold buffers on each index bit.
      - medium
      - The top's tree is balanced to the latency of the tile port registers, and each boundary pair is within 20 ps at SS and FF.
-     - ``make flat_timing`` on the routed top and tiles, with the top's own clock structure of one tap per tile and matched branches: on run 36, hold on the tile pin nets is met (+28.5 ps at FF), skew across the hierarchy is 32.4 ps at SS, and boundary skew is 17.8 ps at SS and 20.6 ps at FF against 20 ps (open, 3 of 3,504 pairs at FF). Tile pin nets carry up to 4 hold buffers, most of them inside the tile, which repairs hold at its own ports (open, runs/top_broadcast.rst and runs/top_clock.rst).
+     - ``make flat_timing`` on the routed top and tiles, with the top's own clock structure of one tap per tile and matched branches: on run 41, hold on the tile pin nets is met (+27.1 ps at FF), skew across the hierarchy is 38.0 ps at SS, and boundary skew is 18.8 ps at SS and 17.5 ps at FF against 20 ps (runs/top_matching.rst). Tile pin nets carry up to 4 hold buffers, most of them inside the tile, which repairs hold at its own ports (open, runs/top_matching.rst).
    * - R9
      - The accumulator's slot read, 24-bit add and write is a second one-cycle path left out of the budget, about 695 ps in LVT at SS with a full 8:1 read select. The budget line also let a 744 ps path pass.
      - medium
      - Slot pre-decoded one-hot in the sideband, the accumulator path in the budget table, and the placement gate written as WNS no worse than −35 ps and positive at sign-off.
-     - Placed timing of the tile at SS with scan flops, 5% derates and ideal clocks (runs/tile_placement.rst): WNS 0, worst PE path +30.6 ps, worst accumulator path +82.5 ps. The tile's sign-off gives +15.6 ps of setup at SS (runs/tile_signoff.rst). The placed top with ideal clocks (``make top_timing``) has WNS 0 at SS on run 36, against -80.7 ps before its broadcast trunks and band detour moves, and +23.1 ps of setup at sign-off (runs/top_broadcast.rst). Other placement seeds gave -94.3 and -81.6 ps.
+     - Placed timing of the tile at SS with scan flops, 5% derates and ideal clocks (runs/tile_placement.rst): WNS 0, worst PE path +30.6 ps, worst accumulator path +82.5 ps. The tile's sign-off gives +15.6 ps of setup at SS (runs/tile_signoff.rst). The placed top with ideal clocks (``make top_timing``) has WNS 0 at SS on run 36, against -80.7 ps before its broadcast trunks and band detour moves, and +23.1 ps of setup at sign-off (runs/top_broadcast.rst); run 41 keeps that placement and gives +22.5 ps. Other placement seeds gave -94.3 and -81.6 ps.
    * - R10
      - A beat is lost on the edge at which reset takes effect, because the synchronized reset clears the ingress valid at the same edge as a handshake completes with the registered ready still 1. The same holds for PREADY.
      - low

@@ -311,7 +311,7 @@ Clock tree
 - The core reset synchronizer leads its tile by 25 ps, because its paths to the drain counters at the far side of the tile row are the top's longest. It also reaches ``res_valid`` through the port's reset gate, so its lead stays within the port skew of 35.5 ps.
 - In shift both trees carry ``scan_clk``. A chain of delay cells on the APB mux's ``scan_clk`` input matches the APB tree to the core tree there, so the functional paths between the two trees hold in shift without buffers that would break their bound in function.
 
-With the tree builder's own structure the routed registers spread over 110 to 190 ps and the boundary pairs differed by up to 132 ps (runs/top_signoff.rst). The structure above, with the broadcast registers in one group aimed at the middle of the tiles, brings the boundary pairs to within 17.8 ps at SS and 20.6 ps at FF, against 20 ps, and the skew across the hierarchy to 32.4 ps (runs/top_broadcast.rst, run 36). The matching leaves each branch up to half a delay cell (9 ps) from its aim, which with the tile's own spread of 15 ps leaves the boundary skew open at FF.
+With the tree builder's own structure the routed registers spread over 110 to 190 ps and the boundary pairs differed by up to 132 ps (runs/top_signoff.rst). The structure above, with the broadcast registers in one group aimed at the middle of the tiles, and the branches that face the tiles matched at SS and FF together, brings the boundary pairs to within 18.8 ps at SS and 17.5 ps at FF, against 20 ps, and the skew across the hierarchy to 38.0 ps (runs/top_matching.rst, run 41). Matched at SS alone, the top's delay cells left those branches up to 7 ps earlier at FF, since the tile's tree, with its long wires, gains less from the fast corner.
 
 Verification
 ------------

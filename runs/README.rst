@@ -29,6 +29,7 @@ top run 17            lut_engine   GDS, sign-off    +14.8    0        +5.1 FF   
 top run 22            lut_engine   GDS, sign-off    +12.5    0        +3.6 TT    0         0      5,558.0          top_clock.rst
 top run 31            lut_engine   GDS, sign-off    +16.2    0        +9.4 FF    0         0      n/a              top_broadcast.rst
 top run 36            lut_engine   GDS, sign-off    +23.1    0        +9.4 FF    0         0      5,783.8          top_broadcast.rst
+top run 41            lut_engine   GDS, sign-off    +22.5    0        +4.0 FF    0         0      5,798.4          top_matching.rst
 ====================  ===========  ===============  =======  =======  =========  ========  =====  ===============  ======================
 
 "(est)" marks the synthesis tool's own estimate with ideal clocks and no

@@ -2,19 +2,19 @@ name,figure,value
 lut_engine,bench_index_end_ns,1739
 lut_engine,bench_index_start_ns,286
 lut_engine,bench_throughput_pct,100
-lut_engine,cell_area_um2,5783.84
+lut_engine,cell_area_um2,5798.39
 lut_engine,core_area_um2,95644.3
 lut_engine,die_area_um2,98600.7
 lut_engine,excepted_endpoints,496
 lut_engine,exceptions,20
-lut_engine,hold_slack_ns,0.009388
+lut_engine,hold_slack_ns,0.003999
 lut_engine,max_delays_ns,15.709
 lut_engine,period_ns,0.709
-lut_engine,power_mw,211.35
-lut_engine,setup_slack_ns,0.023117
+lut_engine,power_mw,211.918
+lut_engine,setup_slack_ns,0.022546
 lut_engine,synth_cells,16933
 lut_engine,timed_endpoints,38812
-lut_engine,wire_length_um,413773
+lut_engine,wire_length_um,417584
 lut_tile,bench_index_end_ns,1739
 lut_tile,bench_index_start_ns,286
 lut_tile,bench_throughput_pct,100

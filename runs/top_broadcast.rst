@@ -151,9 +151,10 @@ floorplan check and the routed equivalence pass as well.
 What is left
 ------------
 
-- Flat boundary skew is 17.8 ps at SS and 20.6 ps at FF against 20 ps, with
+- Flat boundary skew was 17.8 ps at SS and 20.6 ps at FF against 20 ps, with
   3 of 3,504 pairs over at FF: tile 7's index slice registers and the table
-  builder's registers facing tile 3. Aiming the index slice and broadcast
+  builder's registers facing tile 3. Run 41 (runs/top_matching.rst) brings
+  both corners within 20 ps. Aiming the index slice and broadcast
   branches 6 ps after their tiles (a trial on run 36) put FF within 19.7 ps,
   but the branch of tile 2 then took one more delay cell and its pairs came
   to -22.9 ps at SS, with flat setup at -4.8 ps. The matching's step of one

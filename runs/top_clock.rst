@@ -99,7 +99,9 @@ What is left
 Run 36 (runs/top_broadcast.rst) replaced run 22 as the signed-off top. It
 added trunks for the broadcast signals, one clock group for the broadcast
 registers and a second slew round in the ECO, and brought the boundary skew
-to 17.8 ps at SS and 20.6 ps at FF. What was left after run 22:
+to 17.8 ps at SS and 20.6 ps at FF. Run 41 (runs/top_matching.rst) then
+matched the branches facing the tiles at both corners, which brought it to
+18.8 and 17.5 ps. What was left after run 22:
 
 - Boundary skew was within 20 ps but for 18 of 3,504 pairs at SS and 100 at
   FF. The matching leaves each
