@@ -104,11 +104,20 @@ What is left
 ------------
 
 - Hold buffers on tile pin nets: still up to 4 on one, 6,578 on 3,504 pins,
-  most of them inside the tiles. The routed tile holds its input paths with
-  about 21 ps to spare at FF in its own view (``idx_data[20]``, +21.1 ps):
-  the tile repaired them at the tree stage, on estimated wires and with its
-  8 ps margin, against an input that changes at the port registers' mean
-  clock arrival with 5% derates on both clock paths. Flat, the same paths
-  hold by 27.1 ps at FF.
+  6,496 of them inside the tiles. In the routed tile's own view at FF,
+  ``idx_data[20]`` is launched at the reference register's early clock
+  (118.9 ps, the tile's mean arrival with the 5% early derate) and captured
+  at 147.3 ps (its own register, about 15 ps later than the mean, with the late
+  derate). With 7.7 ps of hold time and 8 ps of uncertainty, the path needs
+  about 28 ps beyond its input buffer, and the tile's repair at the tree
+  stage, with its 8 ps margin on estimated wires, gave it three buffers
+  (48 ps). Routed, it holds by 21.1 ps at FF and 76.7 ps at SS. The tile's
+  view counts no clock-to-output for the top's register (about 29 ps at
+  FF), which flat timing does: the worst path across a tile pin holds by
+  27.1 ps at FF, on a drain bit with no hold buffer. Counting the top's
+  clock-to-output less the 20 ps boundary budget (about +7 ps of minimum
+  input delay in the tile), and repairing hold in the tile only from global
+  routing on, would take about one buffer off most pins. That is a new tile
+  sign-off and was not started.
 - Hold at FF is +4.0 ps at sign-off (run 36: +9.4 ps), on the result FIFO's
   scan path.
