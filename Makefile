@@ -123,24 +123,29 @@ gds: $(GDS_FILE)
 
 # Each corner's timing view is written in a session that holds that corner
 # alone, since with several loaded the fast view takes the slow delays.
+# The top's views come from its ECO stage and read the tile's own views
+# (flow/lut_engine.mk).
 VIEW_CORNERS := SS FF TT
-VIEW_INPUTS := $(BUILD_DIR)/fill.odb $(BUILD_DIR)/detail_route.spef flow/setup.tcl $(SETTINGS) \
-	constraints/$(LEVEL)_views.sdc $(SDC_INPUTS)
+VIEW_SPEF ?= $(BUILD_DIR)/detail_route.spef
+ABSTRACT_SCRIPT ?= flow/abstract.tcl
+TIMING_VIEW_SCRIPT ?= flow/timing_view.tcl
+VIEW_INPUTS := $(BUILD_DIR)/fill.odb $(VIEW_SPEF) flow/setup.tcl $(SETTINGS) \
+	constraints/$(LEVEL)_views.sdc $(SDC_INPUTS) $(VIEW_EXTRA_INPUTS)
 
 $(BUILD_DIR)/views/abstract.stamp: $(BUILD_DIR)/fill.odb FORCE
-	$(call stamp,$< flow/abstract.tcl $(SETTINGS),$(LEVEL))
+	$(call stamp,$< $(ABSTRACT_SCRIPT) $(SETTINGS),$(LEVEL))
 
 $(BUILD_DIR)/views/$(LEVEL).lef: $(BUILD_DIR)/views/abstract.stamp
-	$(call run_layout,flow/abstract.tcl,$(LOG_DIR)/abstract.log)
+	$(call run_layout,$(ABSTRACT_SCRIPT),$(LOG_DIR)/abstract.log)
 
 .PRECIOUS: $(BUILD_DIR)/views/timing_%.stamp
 
-$(BUILD_DIR)/views/timing_%.stamp: $(BUILD_DIR)/fill.odb $(BUILD_DIR)/detail_route.spef FORCE
-	$(call stamp,$(VIEW_INPUTS) flow/timing_view.tcl,$(LEVEL) $*)
+$(BUILD_DIR)/views/timing_%.stamp: $(BUILD_DIR)/fill.odb $(VIEW_SPEF) FORCE
+	$(call stamp,$(VIEW_INPUTS) $(TIMING_VIEW_SCRIPT),$(LEVEL) $*)
 
 $(BUILD_DIR)/views/$(LEVEL)_%.lib: export CORNER = $*
 $(BUILD_DIR)/views/$(LEVEL)_%.lib: $(BUILD_DIR)/views/timing_%.stamp
-	$(call run_layout,flow/timing_view.tcl,$(LOG_DIR)/timing_view_$*.log)
+	$(call run_layout,$(TIMING_VIEW_SCRIPT),$(LOG_DIR)/timing_view_$*.log)
 
 views: $(BUILD_DIR)/views/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(LEVEL)_$(corner).lib)
 
@@ -203,6 +208,49 @@ views_sdc: $(BUILD_DIR)/$(LEVEL)_views.sdc
 $(BUILD_DIR)/$(LEVEL)_views.sdc: $(SDC_FILE)
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
+
+# HAND-OFF
+
+# What the chip takes from each level: layout, abstract and timing views,
+# routed netlist and parasitics, each mode's constraints as the layout
+# resolves them, and the grid as built. The top adds the bump feed points
+# and the virus run's port stimulus.
+HANDOFF_DIR := build/handoff
+HANDOFF_MODES := func shift
+
+$(BUILD_DIR)/grid.stamp: $(BUILD_DIR)/fill.odb FORCE
+	$(call stamp,$< flow/grid_report.tcl $(SETTINGS),$(LEVEL))
+
+$(BUILD_DIR)/reports/grid.txt: $(BUILD_DIR)/grid.stamp
+	$(call run_layout,flow/grid_report.tcl,$(LOG_DIR)/grid_report.log)
+
+.PRECIOUS: $(BUILD_DIR)/handoff/sdc_%.stamp
+
+$(BUILD_DIR)/handoff/sdc_%.stamp: $(BUILD_DIR)/fill.odb FORCE
+	$(call stamp,$< flow/write_sdc.tcl $(SETTINGS) constraints/$(LEVEL)_$*.sdc constraints/$(LEVEL).sdc $(SDC_INPUTS),$(LEVEL) $*)
+
+$(BUILD_DIR)/handoff/$(LEVEL)_%.sdc: export MODE = $*
+$(BUILD_DIR)/handoff/$(LEVEL)_%.sdc: $(BUILD_DIR)/handoff/sdc_%.stamp
+	$(call run_layout,flow/write_sdc.tcl,$(LOG_DIR)/write_sdc_$*.log)
+
+handoff_level: gds views $(BUILD_DIR)/$(ROUTED_STAGE).v $(BUILD_DIR)/reports/grid.txt \
+		$(foreach mode,$(HANDOFF_MODES),$(BUILD_DIR)/handoff/$(LEVEL)_$(mode).sdc)
+	@rm -rf $(HANDOFF_DIR)/$(LEVEL)
+	@mkdir -p $(HANDOFF_DIR)/$(LEVEL)
+	cp $(GDS_FILE) $(BUILD_DIR)/views/$(LEVEL).lef $(BUILD_DIR)/views/$(LEVEL)_*.lib $(HANDOFF_DIR)/$(LEVEL)/
+	cp $(BUILD_DIR)/$(ROUTED_STAGE).v $(HANDOFF_DIR)/$(LEVEL)/$(LEVEL).v
+	cp $(VIEW_SPEF) $(HANDOFF_DIR)/$(LEVEL)/$(LEVEL).spef
+	cp $(BUILD_DIR)/handoff/$(LEVEL)_*.sdc $(HANDOFF_DIR)/$(LEVEL)/
+	cp $(BUILD_DIR)/reports/grid.txt $(HANDOFF_DIR)/$(LEVEL)/$(LEVEL)_grid.txt
+
+handoff:
+	$(MAKE) --no-print-directory route handoff_level LEVEL=lut_tile THREADS=$(THREADS)
+	$(MAKE) --no-print-directory route handoff_level LEVEL=lut_engine THREADS=$(THREADS)
+	$(MAKE) --no-print-directory $(HANDOFF_DIR)/lut_engine/virus_stimulus.txt THREADS=$(THREADS)
+	cp signoff/lut_engine_sources.toml $(HANDOFF_DIR)/lut_engine/lut_engine_bumps.toml
+	@ls -l $(HANDOFF_DIR)/*
+
+.PHONY: handoff handoff_level
 
 clean:
 	rm -rf $(BUILD_DIR)

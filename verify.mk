@@ -47,6 +47,15 @@ test: test_model test_check_floorplan test_ir_instances test_power_ratio test_sc
 
 .PHONY: bench test_model test_ir_instances ir_instances test
 
+# HAND-OFF STIMULUS
+
+# The stimulus is the virus run that sign-off's power and drop use, written
+# at the ports by the bench.
+$(HANDOFF_DIR)/lut_engine/virus_stimulus.txt: $(BENCH_DIR)/obj/bench
+	@mkdir -p $(@D)
+	$(BENCH_DIR)/obj/bench +test=virus +period_ns=0.709 +stimulus=$@ > $(HANDOFF_DIR)/virus_stimulus.log 2>&1
+	@grep -q '^BENCH PASS' $(HANDOFF_DIR)/virus_stimulus.log || { echo "the virus run failed, see $(HANDOFF_DIR)/virus_stimulus.log"; rm -f $@; exit 1; }
+
 # POWER RATIO
 
 test_power_ratio:

@@ -36,6 +36,15 @@ $(BUILD_DIR)/lut_tile_standin.lef: flow/lut_engine/tile_standin.py $(TILE_LAYOUT
 # nets are routed again (flow/lut_engine/route_eco.tcl).
 ROUTED_STAGE := route_eco
 
+# VIEWS
+
+# The top's abstract and timing views for the chip, from the ECO stage's
+# routes and the tile's views of the same corner.
+VIEW_SPEF := $(BUILD_DIR)/route_eco.spef
+ABSTRACT_SCRIPT := flow/lut_engine/abstract.tcl
+TIMING_VIEW_SCRIPT := flow/lut_engine/timing_view.tcl
+VIEW_EXTRA_INPUTS := $(TILE_LEF) $(wildcard $(TILE_VIEWS)/lut_tile_*.lib) constraints/lut_engine_func.sdc
+
 # PLACED TIMING
 
 .PHONY: top_timing

@@ -1,0 +1,126 @@
+Integration notes
+=================
+
+The engine is handed to the NPU as one hardened block, ``lut_engine``, with
+its eight ``lut_tile`` instances inside. ``make handoff`` builds both levels
+from a clean checkout and gathers what the chip needs in ``build/handoff``.
+Figures below come from run 41 (runs/top_matching.rst) unless another run is
+named.
+
+Hand-off files
+--------------
+
+=====================================  ==========================================================
+file                                   contents
+=====================================  ==========================================================
+``lut_engine.gds``                     routed top with the tile's layout merged in
+``lut_engine.lef``                     abstract: outline, signal pins, M9 supply pins, obstructions
+``lut_engine_SS.lib`` (FF, TT)         timing views of the function mode, one corner each
+``lut_engine.v``                       routed netlist, eight ``lut_tile`` instances inside
+``lut_engine.spef``                    extracted parasitics of the top's own nets
+``lut_engine_func.sdc``, ``_shift``    each mode's constraints as the routed layout resolves them
+``lut_engine_grid.txt``                power straps and vias by net and layer, as built
+``lut_engine_bumps.toml``              the points where each rail is fed, for static drop
+``virus_stimulus.txt``                 port stimulus of the power-virus run
+``lut_tile.*``                         the same set for the tile (no bumps or stimulus)
+=====================================  ==========================================================
+
+The constraints are written in ps and fF, as the cell libraries count. Port
+delays count from the mean clock arrival at the block's port registers, and
+the written files name a register clocked at that mean as the reference pin
+of each port delay.
+
+Outline and pins
+----------------
+
+The block is 485.622 x 203.040 um. Activation and index pins are on the
+north edge, each tile's index slice above its tile, the result port on the
+south edge, and the APB, clock, reset and test pins on the west edge. Signals
+are routed on M1 to M7 inside the block, and the abstract obstructs every
+layer over the whole outline, so the chip routes around the block and
+reaches it only at its edges. The abstract's check (``make views
+LEVEL=lut_engine``) fails if a signal pin leaves its planned edge.
+
+Power
+-----
+
+M8 and M9 carry only power. Both are 2 um straps at 10 um per rail, M8
+horizontal and M9 vertical, and the M9 straps are the block's supply pins.
+The grid was sized for bumps on a fixed 50 um array with centres at
+(25 + 50i, 25 + 50j) um from the block's lower-left corner, VDD where i + j
+is even and VSS where it is odd, each a 20 um square pad that feeds the M9
+straps it crosses. ``lut_engine_bumps.toml`` lists those feed points, which
+sign-off used.
+
+At the virus run's power of 211.9 mW (TT, sign-off), the static drop is
+1.31% on VDD and 1.37% on VSS within the top, and 1.58% at worst for a tile
+instance at 1.25 times that power, the tile's own drop included (tile 2,
+VSS, ``make ir_instances``). The chip's share of the 3% budget starts at the
+bumps, so a bump array other than the one above needs a new drop run.
+
+Clocks and modes
+----------------
+
+============  =========  ================================================  ==============================
+clock         period     reaches                                           mean arrival at port registers
+============  =========  ================================================  ==============================
+``clk``       709 ps     core and the eight tiles, when test_mode = 0      495.1 ps SS, 378.2 TT, 311.3 FF
+``apb_clk``   5.0 ns     APB registers and the crossing, test_mode = 0     143.2 ps SS, 99.8 TT, 75.7 FF
+``scan_clk``  10.0 ns    both trees, when test_mode = 1                    518.1 ps SS, 394.6 TT, 323.8 FF
+============  =========  ================================================  ==============================
+
+The arrivals are sign-off's, from the clock pin to the mean of the port
+registers (``signoff run``, clocks). The chip's side of each port path may
+take the port's budget, counted from that arrival: 280 ps on the activation
+and index ports, 320 ps on the result port and 2.5 ns on APB. ``clk`` and ``apb_clk`` are
+asynchronous to each other. In ``func`` both ``test_mode`` and ``scan_en``
+are 0, and in ``shift`` both are 1. The timing views cover ``func``, since
+shift is a test mode. Timing shift at the chip takes the netlist, the
+parasitics of both levels and ``lut_engine_shift.sdc``.
+
+Flat timing
+-----------
+
+For timing across the block's edge and inside it, read ``lut_engine.v`` and
+``lut_tile.v`` together, with ``lut_tile.spef`` for each tile instance and
+``lut_engine.spef`` for the top, as ``make flat_timing`` does. Flat, the
+hold of the paths across the tile pins is met by 27.1 ps at FF and the
+boundary clock skew is at most 18.8 ps at SS and 17.5 ps at FF.
+
+Scan
+----
+
+There are eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, each through
+chain i of tiles 0 to 7 and then a segment of the top's flops, about 11,110
+flops a chain. ``scan_en`` and ``test_mode`` are not registered inside the
+block. A lockup latch sits wherever a chain passes from one clock tree to
+another, and the APB flops close chain 7. ``make scan_shift LEVEL=lut_engine``
+shifts a pattern through every chain of the routed netlist.
+
+Resets
+------
+
+``rst_n`` must stay low for at least 64 ``clk`` cycles and 8 ``apb_clk``
+cycles, and ``apb_rst_n`` for at least 4 ``apb_clk`` cycles. What each reset
+alone does is given in doc/interface.rst.
+
+Virus stimulus
+--------------
+
+``virus_stimulus.txt`` holds the inputs of the bench's ``virus`` run (one
+weight plane, random activations and indices, tables refreshed back to back)
+as the block samples them. Each line is one rising edge, of ``clk`` (time,
+``test_mode``, ``scan_en``, ``rst_n``, the activation and index ports in
+hexadecimal, ``res_ready``) or of ``apb_clk`` (time, ``apb_rst_n`` and the
+APB request). The bench writes it with ``+stimulus=FILE``. Sign-off's power
+and drop count this run's activity from 331 to 1,783 ns, the span of its
+index stream, and its power is at least 1.3 times that of the sustained
+workload (runs/power_ratio.rst).
+
+Open items
+----------
+
+The block passes its sign-off at both levels. Flat timing still finds up
+to 4 hold buffers on a tile pin net, against the plan's one, most of them
+inside the tiles (signoff/pending, runs/top_matching.rst). They cost area
+and a little power and no timing.
