@@ -50,10 +50,19 @@ test: test_model test_check_floorplan test_ir_instances test_power_ratio test_sc
 # HAND-OFF STIMULUS
 
 # The stimulus is the virus run that sign-off's power and drop use, written
-# at the ports by the bench.
-$(HANDOFF_DIR)/lut_engine/virus_stimulus.txt: $(BENCH_DIR)/obj/bench
+# at the ports by a module bound into the bench. Sign-off's bench writes no
+# file, so the module builds into a bench of its own.
+STIMULUS_DIR := build/bench_stimulus
+
+$(STIMULUS_DIR)/bench.stamp: FORCE
+	$(call stamp,$(BENCH_FILES) tb/stimulus_dump.sv tools/sim.mk,stimulus)
+
+$(STIMULUS_DIR)/obj/bench: $(STIMULUS_DIR)/bench.stamp
+	$(call build_bench,$(STIMULUS_DIR),$(BENCH_FILES) tb/stimulus_dump.sv)
+
+$(HANDOFF_DIR)/lut_engine/virus_stimulus.txt: $(STIMULUS_DIR)/obj/bench
 	@mkdir -p $(@D)
-	$(BENCH_DIR)/obj/bench +test=virus +period_ns=0.709 +stimulus=$@ > $(HANDOFF_DIR)/virus_stimulus.log 2>&1
+	$(STIMULUS_DIR)/obj/bench +test=virus +period_ns=0.709 +stimulus=$@ > $(HANDOFF_DIR)/virus_stimulus.log 2>&1
 	@grep -q '^BENCH PASS' $(HANDOFF_DIR)/virus_stimulus.log || { echo "the virus run failed, see $(HANDOFF_DIR)/virus_stimulus.log"; rm -f $@; exit 1; }
 
 # POWER RATIO

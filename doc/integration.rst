@@ -112,7 +112,9 @@ weight plane, random activations and indices, tables refreshed back to back)
 as the block samples them. Each line is one rising edge, of ``clk`` (time,
 ``test_mode``, ``scan_en``, ``rst_n``, the activation and index ports in
 hexadecimal, ``res_ready``) or of ``apb_clk`` (time, ``apb_rst_n`` and the
-APB request). The bench writes it with ``+stimulus=FILE``. Sign-off's power
+APB request). A module bound into the bench (``tb/stimulus_dump.sv``) writes
+it with ``+stimulus=FILE``, in a bench build of its own, since the bench that
+sign-off runs writes no files. Sign-off's power
 and drop count this run's activity from 331 to 1,783 ns, the span of its
 index stream, and its power is at least 1.3 times that of the sustained
 workload (runs/power_ratio.rst).

@@ -158,38 +158,6 @@ module lut_engine_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
-  // PORT STIMULUS FILE
-
-  // +stimulus=FILE writes the inputs as the design samples them, one line at
-  // each rising edge of either clock, so that a run can be replayed at the
-  // ports without this bench.
-  int stimulus_file = 0;
-  string stimulus_name;
-
-  initial begin
-    if ($value$plusargs("stimulus=%s", stimulus_name)) begin
-      stimulus_file = $fopen(stimulus_name, "w");
-      if (stimulus_file == 0)
-        $fatal(1, "cannot write %s", stimulus_name);
-      $fwrite(stimulus_file, "# time_ps clk test_mode scan_en rst_n act_valid act_data idx_valid idx_data res_ready\n");
-      $fwrite(stimulus_file, "# time_ps apb_clk apb_rst_n apb_psel apb_penable apb_pwrite apb_paddr apb_pwdata apb_pstrb apb_pprot\n");
-    end
-  end
-
-  always @(posedge clk)
-    if (stimulus_file != 0)
-      $fwrite(stimulus_file, "%0t clk %b %b %b %b %h %b %h %b\n", $time, test_mode, scan_en, rst_n,
-              act_valid, act_data, idx_valid, idx_data, res_ready);
-
-  always @(posedge apb_clk)
-    if (stimulus_file != 0)
-      $fwrite(stimulus_file, "%0t apb_clk %b %b %b %b %h %h %h %h\n", $time, apb_rst_n, apb_psel,
-              apb_penable, apb_pwrite, apb_paddr, apb_pwdata, apb_pstrb, apb_pprot);
-
-  final
-    if (stimulus_file != 0)
-      $fclose(stimulus_file);
-
   function automatic longint now_ps();
     return longint'($time);
   endfunction
