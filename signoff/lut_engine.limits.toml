@@ -69,3 +69,9 @@ output_ns = [0.0, 2.5]
 [[goal]]
 figure = "bench_min_throughput_pct"
 min = 100
+
+# Outline at RTL freeze: 485.622 x 203.040 um, the row of eight tiles with
+# channels of 5.13 um between them and the north and south bands.
+[[goal]]
+figure = "die_area_um2"
+max = 98610

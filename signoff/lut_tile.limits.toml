@@ -28,3 +28,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.021]
+
+# Outline at RTL freeze: the strip of 53.62 x 156.60 um that holds the frozen
+# netlist at 62% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 8400
