@@ -40,9 +40,25 @@ set outside [at_mean_arrival clk]
 # rst_n comes from a register beside the tile and is registered again at the
 # port, so it is timed as data like every other input here.
 set_input_delay {*}$outside -max [expr {$outside_share * $clock_period}] $inputs
-set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max [expr {$outside_share * $clock_period}] $outputs
-set_output_delay {*}$outside -min 0 $outputs
+
+# The minimum delays are the top's shortest side of each crossing less the
+# 20 ps boundary skew, the derates on the clock paths that the two levels do
+# not share, and the port registers' offset from the mean arrival (plan, tile
+# port budgets). Index, reset and pop come from registers beside the tile,
+# whose clock parts from the tile's at the last trunk stage. The table bus and
+# the sideband come over the broadcast trunk from registers whose clock parts
+# at the root. Outputs are held for the top register's hold time.
+set_input_delay {*}$outside -min 12 [get_ports {rst_n idx_data* drn_pop}]
+set_input_delay {*}$outside -min 23 [get_ports {tbl_* idx_valid idx_swap idx_slot* idx_plane* idx_first idx_last}]
+set_output_delay {*}$outside -min -29 [get_ports {drn_valid drn_data*}]
+
+# Scan chain ends
+
+# scan_in comes from the chain end of the neighbouring tile or of the top,
+# whose clock is not matched to this tile's, so no top side is counted.
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # Scan enable
 

@@ -252,22 +252,22 @@ The eight tiles stand in one row, all R0, tile t at the west of tile t+1. The ch
 - Activation and index pins are on the north edge (each tile's index pins above its slice), result pins on the south edge, and APB, clocks, resets and test pins on the west edge.
 - The top routes signals on M1 to M7, and over the tiles on M7 only.
 
-The die width is eight tile widths, seven channels and twice the x offset of tile 0, which is the 2.16 um core margin plus half a channel, rounded up to the 1.728 um step. The height is the core margin, the south band, 2.16 um of clear rows, the tile height plus 2.16 um of clear rows rounded up to whole rows, the north band and the core margin again.
+The die width is eight tile widths, seven channels and twice the x offset of tile 0, which starts at the 2.16 um core margin plus half a channel, rounded up to the 1.728 um step. The height is the core margin, the south band, 2.16 um of clear rows, the tile height plus 2.16 um of clear rows rounded up to whole 0.27 um rows, the north band and the core margin again. Each die edge must also keep 10 um from every bump centre line, so that no 20 um pad straddles it, and the floorplan script (``flow/lut_engine/floorplan.tcl``) moves tile 0 in by one step at a time until the width clears.
 
-=====================  ==============================================
-top die, ROWS 10       first floorplan (runs/ir_grid_study.rst)
-=====================  ==============================================
-tile outline used      56.000 × 168.000 um (earlier estimate)
-tile pitch, channel    60.480 um, 4.480 um
-width                  8·56.000 + 7·4.480 + 2·5.184 = 489.728 um
-band heights (N, S)    24.30 um, 13.50 um
-height                 17.820 + 170.370 + 24.300 + 2.160 = 214.650 um
-bumps (VDD, VSS)       40 (20, 20), 10 columns by 4 rows
-=====================  ==============================================
+=====================  ==================================================================
+top die, ROWS 10       as built on the routed tile
+=====================  ==================================================================
+tile outline           53.622 × 156.600 um
+tile pitch, channel    34 × 1.728 = 58.752 um, 58.752 − 53.622 = 5.130 um
+tile 0 offset          3 × 1.728 = 5.184 um, moved in by 3 steps to 10.368 um
+width                  8·53.622 + 7·5.130 + 2·10.368 = 485.622 um
+band heights (S, N)    13.50 um (capture 4.32 over the result FIFO 9.18), 24.30 um
+tile rows              ceil((156.600 + 2.160) / 0.27) = 588 rows, 158.76 um
+height                 2.16 + 13.50 + 2.16 + 158.76 + 24.30 + 2.16 = 203.040 um
+bumps (VDD, VSS)       40 (20, 20), 10 columns by 4 rows, centres 25 to 475 and 25 to 175 um
+=====================  ==================================================================
 
-The bands are sized for their wiring (the index wires that turn down into the slices, the table bus, the drain OR chain) rather than for their cells, which fill 17% of the band rows before the scan swap. We keep each die edge at least 10 um from every bump centre line, so that no bump pad straddles the edge, and the floorplan script grows the die until it does. At this outline it did not need to.
-
-The outline in this floorplan is the earlier estimate of the tile, not the placed tile of 53.62 × 156.60 um. The floorplan and the IR study below are therefore repeated on the real tile abstract.
+At 475.254 um, the width without the move, the east edge would stand 0.25 um past a bump centre line, so the pads of the last column would straddle it. The height clears the bumps as it is (the north edge is 28 um past the last row of centres). The bands are sized for their wiring (the index wires that turn down into the slices, the table bus, the drain OR chain) rather than for their cells, which fill 17% of the band rows before the scan swap. The first floorplan (runs/ir_grid_study.rst) used the earlier tile estimate of 56 × 168 um and gave 489.728 × 214.650 um. These figures replace it.
 
 Power grid and IR drop
 ----------------------
@@ -300,7 +300,7 @@ Clock tree
 - ``clk`` enters on the west edge, passes ``clk_mux`` and reaches a root at the centre of the north band. From there the top's tree runs along the north band to the eight tile clock pins and the north-band flops, and down the central channel to the south band.
 - Each tile has its own tree from its north-edge pin down the strip.
 - The top's tree is balanced to the clock latency of the tile's port registers, not to the tile's mean insertion delay, because every index, table and drain bit crosses the tile edge register to register. North-band registers are matched to the tile's north port registers and south-band registers to its south port registers.
-- Each tile port register and the top register facing it are clocked within 20 ps of each other at SS and FF on flat timing. That keeps the 16·ROWS·8 index bits and the 776 drain bits to about one hold buffer each.
+- Each tile port register and the top register facing it are clocked within 20 ps of each other at SS and FF on flat timing. With the tile's port budgets below, that keeps every tile pin net to at most two hold buffers.
 - Skew is at most 60 ps inside a tile and 120 ps across the hierarchy, measured on flat timing.
 - Clock buffers are spread and kept off the densest PE rows, where they would add to the IR hot spots.
 - ``apb_clk`` has a small tree at the west end of the north band, behind its own ``clk_mux``.
@@ -312,6 +312,36 @@ Clock tree
 - In shift both trees carry ``scan_clk``. A chain of delay cells on the APB mux's ``scan_clk`` input matches the APB tree to the core tree there, so the functional paths between the two trees hold in shift without buffers that would break their bound in function.
 
 With the tree builder's own structure the routed registers spread over 110 to 190 ps and the boundary pairs differed by up to 132 ps (runs/top_signoff.rst). The structure above, with the broadcast registers in one group aimed at the middle of the tiles, and the branches that face the tiles matched at SS and FF together, brings the boundary pairs to within 18.8 ps at SS and 17.5 ps at FF, against 20 ps, and the skew across the hierarchy to 38.0 ps (runs/top_matching.rst, run 41). Matched at SS alone, the top's delay cells left those branches up to 7 ps earlier at FF, since the tile's tree, with its long wires, gains less from the fast corner.
+
+Tile port budgets
+~~~~~~~~~~~~~~~~~
+
+Every tile pin but the clock and scan pins joins a tile port register to a register of the top. The tile is signed off alone, so its constraints carry what the top guarantees on its side of each crossing. The maximum delays give the top 40% of the period. The minimum delays are derived here at FF, where hold binds, with figures from run 41 (``make flat_timing``) in brackets. We write:
+
+- Q for the top's side of an input crossing, from the launching register's clock pin to the driver of the tile pin, with early derates,
+- s for the boundary skew, capture less launch arrival, at most 20 ps,
+- p for the part of the capture clock path in the top after it parts from the launch clock path,
+- o for a port register's clock arrival less that of the reference register from which the tile's constraints count (the register nearest the mean arrival),
+- h for the hold time of the top's capturing register.
+
+In its own timing the tile launches an input at the reference register's early arrival plus the minimum delay d and captures it at the port register's late arrival, with the 5% derates on both tile clock paths. Flat, the top register launches at its own early arrival plus Q, and the derates apply to each clock path from the point where the two part. The tile's view must never show more slack than flat timing, which gives
+
+- d_in ≤ Q − 0.95·s − 0.1·p + 0.95·o_min for inputs,
+- d_out ≤ −h − 1.05·s − 1.05·o_max − 0.1·p for outputs.
+
+The derates on the unshared clock paths are counted once. The tile's view takes those on the tile's own tree, and the terms in p take the top's part.
+
+=========  ====================================  ================  =====  =========  ======
+crossing   tile pins                             top side          p      o          d
+=========  ====================================  ================  =====  =========  ======
+beside     ``idx_data``, ``rst_n``, ``drn_pop``  Q ≥ 35 ps (42.6)  3 ps   ≥ −3.5 ps  12 ps
+broadcast  ``tbl_*``, sideband                   Q ≥ 55 ps (65.8)  90 ps  ≥ −3.5 ps  23 ps
+outputs    ``drn_valid``, ``drn_data``           h ≤ 3 ps          3 ps   ≤ 4.3 ps   −29 ps
+=========  ====================================  ================  =====  =========  ======
+
+The index slice, the reset copy and the pop register of a tile have their clock part from the tile's at the trunk tap above it, so p is the short wire to the tile's pin. The table builder and the sequencer feed all eight tiles, and their clock parts from the tiles' at the trunk root. At SS the top side doubles while s stays, so FF binds for inputs, and for outputs SS gives the same bound (h ≤ 5 ps, o ≤ 2.3 ps). The scan inputs keep a minimum delay of 0, because the chains pass from tile to tile between registers whose clocks are not matched. The two Q budgets are the top's side of the contract, and ``make flat_timing`` holds the top to them at SS and FF.
+
+The hold buffers follow from the same terms. In its own view a tile input needs o, 5% of both tile clock paths (13 ps at FF on trees of about 130 ps), the 8 ps hold uncertainty, the register's hold time (up to 8 ps) and the tile's repair margin of 8 ps, less d and the port's input buffer (about 12 ps). For a pin beside the tile at o = 8.3 ps that is 21 ps, or two BUFx2 of about 12 ps at FF. Flat, at the full 20 ps of skew and with derates on about 290 ps of unshared clock paths, such a crossing needs 0.95·20 + 14.4 + 8 + 8 − 35 = 14 ps, also within two buffers. The first plan's figure of about one buffer set the skew budget against the 6.5 ps of margin that an LVT flop leaves and left out the derates and the hold uncertainty. The budget is therefore two hold buffers on a tile pin net, and flat timing checks it.
 
 Verification
 ------------

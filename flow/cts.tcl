@@ -23,7 +23,9 @@ estimate_parasitics -placement
 
 # TIMING REPAIR
 
-repair_timing -setup -hold -hold_margin $hold_margin
+# Hold waits for global routing. On placement estimates the port input paths
+# took up to three buffers where the routed path then held by 21 ps.
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 

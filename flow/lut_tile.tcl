@@ -108,10 +108,9 @@ set clock_wire_layer M5                ;# estimate layer of the tree's wires
 
 # TIMING REPAIR
 
-# Hold is repaired at both corners to 8 ps of slack, because timed flat inside
-# the top a tile loses 4 to 6 ps of hold. The routed tile keeps about 6 ps at
-# the fast corner on input port paths and over 8 ps between registers. A
-# margin of 12 ps added 880 hold buffers and did not raise the routed figure.
+# Hold is repaired on the global routes, at both corners, to 8 ps of slack,
+# because timed flat inside the top a tile loses 4 to 6 ps of hold. A margin of
+# 12 ps added 880 hold buffers and did not raise the routed figure.
 set hold_margin 8
 
 # FILL

@@ -85,4 +85,17 @@ test_flat_timing:
 	@tail -n 1 $(FLAT_DIR)/summary.txt $(FLAT_DIR)/$(FLAT_CASE)/summary.txt
 	@python3 scripts/flat_timing.py --baseline $(FLAT_DIR) --late-tile 5 --late-ps 40 $(FLAT_DIR)/$(FLAT_CASE)
 
-.PHONY: flat_timing test_flat_timing
+# The top side of a crossing is cut below its budget in a copy of the
+# figures. The test passes when the verdict fails on that item at both corners.
+test_flat_outside:
+	@rm -rf $(FLAT_DIR)/outside_case && mkdir -p $(FLAT_DIR)/outside_case
+	@for corner in $(FLAT_CORNERS); do \
+		mkdir -p $(FLAT_DIR)/outside_case/$$corner; \
+		sed -E 's/^(boundary_outside_beside\t)[-0-9.]+/\130.00/' $(FLAT_DIR)/$$corner/figures.tsv \
+			> $(FLAT_DIR)/outside_case/$$corner/figures.tsv || exit 1; \
+	done
+	@python3 scripts/flat_timing.py $(FLAT_DIR)/outside_case > $(FLAT_DIR)/outside_case/summary.txt || true
+	@test "$$(grep -cE '^(SS|FF) +top side of a crossing, beside .* FAIL' $(FLAT_DIR)/outside_case/summary.txt)" = 2 \
+		&& echo "test_flat_outside: 1 passed, 0 failed" || { echo "test_flat_outside: 0 passed, 1 failed"; exit 1; }
+
+.PHONY: flat_timing test_flat_timing test_flat_outside

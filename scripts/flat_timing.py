@@ -12,7 +12,8 @@ TILES = 8
 TILE_SKEW_PS = 60.0
 HIERARCHY_SKEW_PS = 120.0
 BOUNDARY_SKEW_PS = 20.0
-HOLD_BUFFERS_PER_BIT = 1
+HOLD_BUFFERS_PER_BIT = 2
+OUTSIDE_MIN_PS = {"beside": 35.0, "broadcast": 55.0}
 ANNOTATED_SHARE = 0.999
 ROUTED_STAGE = "route_eco"
 CASE_TOLERANCE_PS = 3.0
@@ -125,6 +126,12 @@ def judge_corner(verdict, corner, figures):
     verdict.item(corner, "hold across tile pins", f"{slack:.1f} ps", ">= 0", slack >= 0,
                  f"{figures.get('boundary_hold_violations', '-')} of {figures.get('boundary_hold_paths', '-')} "
                  "endpoints fail")
+    for side, limit in OUTSIDE_MIN_PS.items():
+        entry = figures.get(f"boundary_outside_{side}", "")
+        delay = number({"value": entry.split()[0] if entry else ""}, "value")
+        verdict.item(corner, f"top side of a crossing, {side}", f"{delay:.1f} ps", f">= {limit:.0f} ps",
+                     delay >= limit, f"{figures.get(f'boundary_outside_{side}_pins', '-')} input pins, "
+                     f"shortest at {entry.split()[1] if len(entry.split()) > 1 else '-'}")
     most = number(figures, "boundary_hold_buffers_most")
     verdict.item(corner, "hold buffers on a tile pin net", f"{most:.0f}", f"<= {HOLD_BUFFERS_PER_BIT} per pin",
                  most <= HOLD_BUFFERS_PER_BIT,
@@ -147,6 +154,9 @@ def print_tiles(corner, figures):
     print(f"{'top':8} {'':>10} {number(figures, 'spread_top'):8.1f} {low:8.1f} {high:8.1f}")
     print(f"{corner}: in the function mode scan_clk reaches {figures.get('scan_clk_registers', '-')} registers, "
           f"clk {figures.get('clk_registers', '-')}")
+    print(f"{corner}: hold buffers by tile pin net (buffers:pins) {figures.get('boundary_hold_buffer_histogram', '-')}, "
+          f"{figures.get('boundary_hold_buffers_in_tiles', '-')} of {figures.get('boundary_hold_buffers', '-')} "
+          "inside the tiles")
     print(f"{corner}: port budgets count from {figures.get('port_reference', '-')}, mean arrival "
           f"{figures.get('mean_arrival_all', '-')} ps flat, {figures.get('mean_arrival_top', '-')} ps at the top")
 

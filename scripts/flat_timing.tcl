@@ -292,6 +292,9 @@ set lonely 0
 set hold_buffers 0
 set most_buffers 0
 set over_one_buffer 0
+set buffers_in_tiles 0
+set histogram [dict create]
+set outside_delays {}
 set rows {}
 set boundary [dict create]
 foreach pin $crossing {
@@ -344,6 +347,28 @@ foreach pin $crossing {
     if {$buffers > 1} {
         incr over_one_buffer
     }
+    dict incr histogram $buffers
+    foreach cell [get_fanout -from $pin -only_cells -flat -trace_arcs enabled] {
+        set name [get_full_name $cell]
+        if {[string match hold* [get_property $cell name]] && [regexp {^g_tile\[} $name]} {
+            incr buffers_in_tiles
+        }
+    }
+
+    # Top side of an input crossing: earliest data at the driver of the tile
+    # pin less the earliest clock at its launch register
+    if {$direction eq "in" && [llength $launches] == 1} {
+        set driver [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+        set launch_clock [get_pins -quiet [lindex $launches 0]/CLK]
+        if {[llength $driver] == 1 && [llength $launch_clock] == 1} {
+            set data [expr {min([get_property $driver arrival_min_rise], [get_property $driver arrival_min_fall])}]
+            set clock [get_property $launch_clock arrival_min_rise]
+            if {[string is double -strict $data] && [string is double -strict $clock]} {
+                set side [expr {[regexp {^(tbl_|idx_(valid|swap|slot|plane|first|last))} [get_property $pin name]] ? "broadcast" : "beside"}]
+                lappend outside_delays [list [expr {$data - $clock}] $pin_name $clock $side]
+            }
+        }
+    }
 }
 figure boundary_pairs $boundary_pairs
 figure boundary_pins_unpaired $lonely
@@ -363,6 +388,26 @@ figure boundary_skew [format %.2f $worst_skew]
 figure boundary_hold_buffers $hold_buffers
 figure boundary_hold_buffers_most $most_buffers
 figure boundary_bits_over_one_buffer $over_one_buffer
+figure boundary_hold_buffers_in_tiles $buffers_in_tiles
+figure boundary_hold_buffer_histogram [join [lmap count [lsort -integer [dict keys $histogram]] {
+    string cat $count : [dict get $histogram $count]
+}]]
+set outside_delays [lsort -real -index 0 $outside_delays]
+figure boundary_outside_pins [llength $outside_delays]
+foreach side {beside broadcast} {
+    set side_rows [lsearch -all -inline -index 3 $outside_delays $side]
+    figure boundary_outside_${side}_pins [llength $side_rows]
+    if {[llength $side_rows]} {
+        lassign [lindex $side_rows 0] delay name
+        figure boundary_outside_$side [format "%.2f %s" $delay $name]
+    }
+}
+set text {}
+foreach row [lrange $outside_delays 0 19] {
+    lassign $row delay name clock side
+    append text [format "%8.2f  %8.2f  %-9s  %s\n" $delay $clock $side $name]
+}
+detail "shortest top sides of input crossings (ps from the launch clock, launch clock arrival, group, pin)" $text
 set text {}
 foreach row [lrange [lsort -real -decreasing -index 0 $rows] 0 49] {
     lassign $row size skew pin launch capture

@@ -34,7 +34,7 @@ to_ns = "index_end_ns"
 # drn_* into registers right below it, so 40% of the period each way is ample.
 [[timing.port]]
 name = "*"
-input_pct = [0, 40]
+input_pct = [3.3, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
