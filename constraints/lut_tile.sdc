@@ -44,19 +44,21 @@ set_output_delay {*}$outside -max [expr {$outside_share * $clock_period}] $outpu
 
 # The minimum delays are the top's shortest side of each crossing less the
 # 20 ps boundary skew, the derates on the clock paths that the two levels do
-# not share, and the port registers' offset from the mean arrival (plan, tile
-# port budgets). Index, reset and pop come from registers beside the tile,
-# whose clock parts from the tile's at the last trunk stage. The table bus and
-# the sideband come over the broadcast trunk from registers whose clock parts
-# at the root. Outputs are held for the top register's hold time.
+# not share, and the port registers' offset from the mean arrival. Index,
+# reset and pop come from registers beside the tile, whose clock parts from the
+# tile's at the trunk tap. The table bus and the sideband come over the
+# broadcast trunk from registers whose clock parts at the root. Outputs are
+# held for the top register's hold time, and also for the reconvergence credit
+# that the timer gives an output between its register and the reference.
 set_input_delay {*}$outside -min 12 [get_ports {rst_n idx_data* drn_pop}]
 set_input_delay {*}$outside -min 23 [get_ports {tbl_* idx_valid idx_swap idx_slot* idx_plane* idx_first idx_last}]
-set_output_delay {*}$outside -min -29 [get_ports {drn_valid drn_data*}]
+set_output_delay {*}$outside -min -35 [get_ports {drn_valid drn_data*}]
 
 # Scan chain ends
 
-# scan_in comes from the chain end of the neighbouring tile or of the top,
-# whose clock is not matched to this tile's, so no top side is counted.
+# scan_in comes from the scan flop at the end of the neighbouring tile's chain
+# or of the top's, with no budget on its skew, so no top side is counted. Its
+# hold is timed at the top in both modes.
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding came with a failing case and was checked against the plan, which was then fixed. Rows R1 to R10 come from the review of the first plan. Rows S1 to S5 come from a second review, of the revised plan.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding came with a failing case and was checked against the plan, which was then fixed. Rows R1 to R10 come from the review of the first plan. Rows S1 to S5 come from a second review, of the revised plan. Rows T1 to T6 come from a review of the tile's port budgets and the top's floorplan as built, which were added to the plan later.
 
 .. list-table::
    :header-rows: 1
@@ -87,5 +87,35 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - Fixed in the specification: activations restart at every block and the streamer sends them for every block.
      - ``+test=extremes`` with vector case rand_b2 (two blocks with different activations), and the model test of a two-block job. Both pass.
+   * - T1
+     - The top is held only to its side Q of each crossing, but the tile's bound also rests on p and o and on the corner. A broadcast pin at SS with p = 180 ps and Q at its 55 ps budget bounds d at 14.7 ps against 23. A group beside the tile fed from the trunk root (p = 90 ps) bounds it at 3.7 ps against 12, and a rebuilt tile tree with o = −10 ps at 6.2 ps.
+     - medium
+     - Q budgets by corner (SS: 36 and 62 ps). Not fixed: flat timing does not yet check the whole inequality for each pin with its own p and o.
+     - ``make flat_timing`` checks Q at SS and FF, and hold on every tile pin net flat. The per-pin check of the bound is open.
+   * - T2
+     - The bounds assume that the tile's view gives no reconvergence credit between the reference register and a port register. It gives none to inputs, but an output path gets up to 5.3 ps at FF (``drn_data[22]``), so −29 ps was optimistic.
+     - medium
+     - Credit c in the output bound, minimum output delay −35 ps.
+     - The tile's hold report at FF (input paths show no credit) and the tile's sign-off.
+   * - T3
+     - p was defined on the top register's clock path, which for an output is the 157 ps branch to the drain register, not the 3 ps tap-to-pin wire the table uses. At SS the output bound is −29.02 ps, past −29.
+     - low
+     - p defined as the top's part of the tile's clock path after it parts from the top register's. Output delay now −35 ps.
+     - Plan, tile port budgets.
+   * - T4
+     - Whether s and o are derated was not stated. Taken early-derated, s = 20 ps is 21.05 ps underated and the beside bound falls to 11.4 ps.
+     - low
+     - s and o stated on underated arrivals, as flat timing measures them (midpoints).
+     - ``make flat_timing`` (boundary skew on midpoints).
+   * - T5
+     - The hold-buffer count mixed two forms of the flat sum, entered o at 0.95 instead of 1.05, and left the outputs out.
+     - low
+     - Count taken from the tile's view only, o at 1.05 (22 ps, two buffers), outputs worked (at most one).
+     - ``make flat_timing``: buffer histogram and the budget of two per pin net.
+   * - T6
+     - A scan input's minimum delay of 0 was justified by unmatched clocks, which argue for a negative delay instead. The reviewer took a lockup latch between tiles as the reason, but chains pass from tile to tile without one.
+     - low
+     - Reason restated: the skew between the scan flops of neighbouring tiles has no budget, so that hold is timed at the top in both modes.
+     - Sign-off's shift mode and ``make shift_hold`` on the routed top.
 
 The bench runs at ROWS = 10. All twelve runs (``sustained``, ``virus``, ``planes``, ``stalls``, ``extremes``, ``drain_stall``, ``late_act``, ``apb``, ``reset_core``, ``reset_apb``, ``reset_both`` and ``scan_clock``) pass in the simulator and in the sign-off bench check. The model tests pass, and the vector files in tests/cases are generated at ROWS = 10.

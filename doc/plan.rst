@@ -320,28 +320,31 @@ Every tile pin but the clock and scan pins joins a tile port register to a regis
 
 - Q for the top's side of an input crossing, from the launching register's clock pin to the driver of the tile pin, with early derates,
 - s for the boundary skew, capture less launch arrival, at most 20 ps,
-- p for the part of the capture clock path in the top after it parts from the launch clock path,
+- p for the top's part of the tile's clock path after it parts from the clock path of the top's register,
 - o for a port register's clock arrival less that of the reference register from which the tile's constraints count (the register nearest the mean arrival),
-- h for the hold time of the top's capturing register.
+- h for the hold time of the top's capturing register,
+- c for the reconvergence credit that the tile's view gives an output path on the tree that its register shares with the reference register.
+
+Skews and offsets are taken on underated arrivals, the midpoint of early and late.
 
 In its own timing the tile launches an input at the reference register's early arrival plus the minimum delay d and captures it at the port register's late arrival, with the 5% derates on both tile clock paths. Flat, the top register launches at its own early arrival plus Q, and the derates apply to each clock path from the point where the two part. The tile's view must never show more slack than flat timing, which gives
 
 - d_in ≤ Q − 0.95·s − 0.1·p + 0.95·o_min for inputs,
-- d_out ≤ −h − 1.05·s − 1.05·o_max − 0.1·p for outputs.
+- d_out ≤ −h − 1.05·s − 1.05·o_max − 0.1·p − c for outputs.
 
-The derates on the unshared clock paths are counted once. The tile's view takes those on the tile's own tree, and the terms in p take the top's part.
+The derates on the unshared clock paths are counted once. The tile's view takes those on the tile's own tree, and the terms in p take the top's part. The view gives an input no reconvergence credit between the reference and the port register, but it gives an output up to c = 5.3 ps (``drn_data[22]``, tile view at FF).
 
 =========  ====================================  ================  =====  =========  ======
 crossing   tile pins                             top side          p      o          d
 =========  ====================================  ================  =====  =========  ======
 beside     ``idx_data``, ``rst_n``, ``drn_pop``  Q ≥ 35 ps (42.6)  3 ps   ≥ −3.5 ps  12 ps
 broadcast  ``tbl_*``, sideband                   Q ≥ 55 ps (65.8)  90 ps  ≥ −3.5 ps  23 ps
-outputs    ``drn_valid``, ``drn_data``           h ≤ 3 ps          3 ps   ≤ 4.3 ps   −29 ps
+outputs    ``drn_valid``, ``drn_data``           h ≤ 3 ps          3 ps   ≤ 4.3 ps   −35 ps
 =========  ====================================  ================  =====  =========  ======
 
-The index slice, the reset copy and the pop register of a tile have their clock part from the tile's at the trunk tap above it, so p is the short wire to the tile's pin. The table builder and the sequencer feed all eight tiles, and their clock parts from the tiles' at the trunk root. At SS the top side doubles while s stays, so FF binds for inputs, and for outputs SS gives the same bound (h ≤ 5 ps, o ≤ 2.3 ps). The scan inputs keep a minimum delay of 0, because the chains pass from tile to tile between registers whose clocks are not matched. The two Q budgets are the top's side of the contract, and ``make flat_timing`` holds the top to them at SS and FF.
+The index slice, the reset copy and the pop register of a tile have their clock part from the tile's at the trunk tap above it, so p is the short wire to the tile's pin. The table builder and the sequencer feed all eight tiles, and their clock parts from the tiles' at the trunk root. At SS the top side doubles while s stays, so FF binds for inputs, and for outputs SS gives about the same bound (h ≤ 5 ps, o ≤ 2.3 ps). The scan inputs keep a minimum delay of 0. The chains pass from tile to tile between scan flops whose skew has no budget, and that hold is timed at the top in both modes. The Q budgets are the top's side of the contract, and ``make flat_timing`` holds the top to them. At SS, where the broadcast clock path to the tile is about 150 ps after it parts, the same bounds need Q ≥ 36 ps beside the tile and Q ≥ 62 ps for the broadcast pins.
 
-The hold buffers follow from the same terms. In its own view a tile input needs o, 5% of both tile clock paths (13 ps at FF on trees of about 130 ps), the 8 ps hold uncertainty, the register's hold time (up to 8 ps) and the tile's repair margin of 8 ps, less d and the port's input buffer (about 12 ps). For a pin beside the tile at o = 8.3 ps that is 21 ps, or two BUFx2 of about 12 ps at FF. Flat, at the full 20 ps of skew and with derates on about 290 ps of unshared clock paths, such a crossing needs 0.95·20 + 14.4 + 8 + 8 − 35 = 14 ps, also within two buffers. The first plan's figure of about one buffer set the skew budget against the 6.5 ps of margin that an LVT flop leaves and left out the derates and the hold uncertainty. The budget is therefore two hold buffers on a tile pin net, and flat timing checks it.
+The hold buffers follow from the same terms. In its own view a tile input needs 1.05·o, 5% of both tile clock paths (13 ps at FF on trees of about 130 ps), the 8 ps hold uncertainty, the register's hold time (up to 8 ps) and the tile's repair margin of 8 ps, less d and the port's input buffer (about 12 ps). For a pin beside the tile at o = 8.3 ps that is 22 ps, or two BUFx2 of about 12 ps at FF. An output needs 13 ps of derates, 16 ps of uncertainty and margin and 35 ps for d, less its own path of about 60 ps at FF (clock-to-output 36 ps, an inverter and the output buffer), so at most one buffer. The first plan's figure of about one buffer set the skew budget against the 6.5 ps of margin that an LVT flop leaves and left out the derates and the hold uncertainty. The budget is therefore two hold buffers on a tile pin net, and flat timing checks it.
 
 Verification
 ------------

@@ -13,7 +13,7 @@ TILE_SKEW_PS = 60.0
 HIERARCHY_SKEW_PS = 120.0
 BOUNDARY_SKEW_PS = 20.0
 HOLD_BUFFERS_PER_BIT = 2
-OUTSIDE_MIN_PS = {"beside": 35.0, "broadcast": 55.0}
+OUTSIDE_MIN_PS = {"SS": {"beside": 36.0, "broadcast": 62.0}, "FF": {"beside": 35.0, "broadcast": 55.0}}
 ANNOTATED_SHARE = 0.999
 ROUTED_STAGE = "route_eco"
 CASE_TOLERANCE_PS = 3.0
@@ -126,7 +126,7 @@ def judge_corner(verdict, corner, figures):
     verdict.item(corner, "hold across tile pins", f"{slack:.1f} ps", ">= 0", slack >= 0,
                  f"{figures.get('boundary_hold_violations', '-')} of {figures.get('boundary_hold_paths', '-')} "
                  "endpoints fail")
-    for side, limit in OUTSIDE_MIN_PS.items():
+    for side, limit in OUTSIDE_MIN_PS[corner].items():
         entry = figures.get(f"boundary_outside_{side}", "")
         delay = number({"value": entry.split()[0] if entry else ""}, "value")
         verdict.item(corner, f"top side of a crossing, {side}", f"{delay:.1f} ps", f">= {limit:.0f} ps",
