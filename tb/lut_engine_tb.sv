@@ -343,7 +343,7 @@ module lut_engine_tb;
     int number;
   } job_t;
 
-  typedef enum int {ACT_UNIFORM, ACT_LAYER, ACT_EXTREME} act_kind_e;
+  typedef enum int {ACT_UNIFORM, ACT_LAYER, ACT_EXTREME, ACT_ALTERNATING} act_kind_e;
   typedef enum int {IDX_UNIFORM, IDX_WEIGHTS, IDX_TOGGLE} idx_kind_e;
 
   logic [63:0] stage_act[$];
@@ -435,6 +435,26 @@ module lut_engine_tb;
     return 8'(value);
   endfunction
 
+  // a0 outweighs a1 to a3 together, so all eight entries take its sign
+  function automatic logic [31:0] draw_signed_chunk(input bit negative);
+    int magnitude;
+    int bound;
+    logic [31:0] chunk;
+    magnitude = pick(64, 127);
+    bound = (magnitude - 1) / 3;
+    chunk[7:0] = 8'(negative ? -magnitude : magnitude);
+    for (int i = 1; i < 4; i++)
+      chunk[8 * i +: 8] = 8'(pick(-bound, bound));
+    return chunk;
+  endfunction
+
+  // Sign of chunk (k, r), alternating by row and by K-step
+  int signed_ksteps = 0;                        // K-steps staged before this block
+
+  function automatic bit chunk_negative(input int number);
+    return (signed_ksteps + number / ROWS + number % ROWS) % 2 == 1;
+  endfunction
+
   function automatic logic [IDX_WIDTH-1:0] random_idx_beat();
     logic [IDX_WIDTH-1:0] beat;
     for (int w = 0; w < IDX_WIDTH / 32; w++)
@@ -454,10 +474,17 @@ module lut_engine_tb;
     stage_act.delete();
     stage_idx.delete();
     for (int m = 0; m < ksteps * ACT_PER_KSTEP; m++) begin
-      for (int i = 0; i < 8; i++)
-        act_beat[8 * i +: 8] = draw_activation(act_kind);
+      if (act_kind == ACT_ALTERNATING) begin
+        act_beat[31:0] = draw_signed_chunk(chunk_negative(2 * m));
+        act_beat[63:32] = draw_signed_chunk(chunk_negative(2 * m + 1));
+      end else begin
+        for (int i = 0; i < 8; i++)
+          act_beat[8 * i +: 8] = draw_activation(act_kind);
+      end
       stage_act.push_back(act_beat);
     end
+    if (act_kind == ACT_ALTERNATING)
+      signed_ksteps += ksteps;
 
     // Every beat inverts the one before, from a random beat at the start of
     // each K-step, so every PE index changes on every beat.
@@ -1185,6 +1212,40 @@ module lut_engine_tb;
     report_window();
   endtask
 
+  // Every entry of a chunk must take the sign of its a0, and that sign must
+  // change from row to row and from each K-step to the next, across blocks too.
+  function automatic void check_sign_pattern(input int ksteps, input int blocks);
+    int count;
+    logic [31:0] chunk;
+    logic [31:0] previous;
+    logic signed [9:0] entry;
+    count = blocks * ksteps * ROWS;
+    if (act_queue.size() != count / 2) begin
+      fail($sformatf("%0d activation beats queued for the sign check, %0d expected", act_queue.size(), count / 2));
+      return;
+    end
+    for (int number = 0; number < count; number++) begin
+      chunk = act_queue[number / 2][32 * (number % 2) +: 32];
+      if (($signed(chunk[7:0]) > -64 && $signed(chunk[7:0]) < 64) || chunk[7:0] == 8'h80)
+        fail($sformatf("chunk %0d: a0 %0d is outside 64 to 127 in magnitude", number, $signed(chunk[7:0])));
+      for (int e = 0; e < 8; e++) begin
+        entry = table_entry(chunk, 3'(e));
+        if (entry == 0 || entry[9] != chunk[7])
+          fail($sformatf("chunk %0d entry %0d is %0d, a0 is %0d", number, e, entry, $signed(chunk[7:0])));
+      end
+      if (number % ROWS != 0) begin
+        previous = act_queue[(number - 1) / 2][32 * ((number - 1) % 2) +: 32];
+        if (previous[7] == chunk[7])
+          fail($sformatf("chunk %0d has the sign of the row above", number));
+      end
+      if (number >= ROWS) begin
+        previous = act_queue[(number - ROWS) / 2][32 * ((number - ROWS) % 2) +: 32];
+        if (previous[7] == chunk[7])
+          fail($sformatf("chunk %0d has the sign of its row in the K-step before", number));
+      end
+    end
+  endfunction
+
   // TEST: VIRUS
   task automatic test_virus();
     int percent;
@@ -1192,7 +1253,10 @@ module lut_engine_tb;
     act_fill = 1'b1;
     idx_fill = 1'b1;
     check_index_flow = 1'b1;
-    run_job(1, 16, 16, ACT_UNIFORM, IDX_TOGGLE);
+    build_job(1, 16, 16, ACT_ALTERNATING, IDX_TOGGLE);
+    check_sign_pattern(16, 16);
+    launch_job();
+    finish_job();
     check_result_timing(1, 16, 16);
     percent = 100 * job_idx_seen / index_span();
     $display("FIGURE throughput_pct %0d", percent);
