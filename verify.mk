@@ -77,13 +77,24 @@ test_power_ratio:
 	done
 	@echo "power_ratio: 3 passed, 0 failed"
 
-# Both power reports come from sign-off's own power check, one per workload.
-power_ratio:
-	signoff run signoff/$(LEVEL).toml --only power -j 4 --out build/power/$(LEVEL)_virus
-	signoff run signoff/$(LEVEL).toml --only power -j 4 -D workload=sustained --out build/power/$(LEVEL)_sustained
-	python3 scripts/power_ratio.py build/power/$(LEVEL)_virus/report.json build/power/$(LEVEL)_sustained/report.json
+# Both power reports come from sign-off's own power check. The virus figure
+# is the level's whole sign-off run. The tile's sustained figure is a whole
+# run of its own, because the top counts each tile with the power of a tile
+# run that passed, and the top's sustained figure counts the tiles with it.
+POWER_SUSTAINED_lut_tile := build/signoff/lut_tile_sustained/report.json
+POWER_SUSTAINED_lut_engine := build/power/lut_engine_sustained/report.json
 
-.PHONY: test_power_ratio power_ratio
+tile_sustained_signoff:
+	signoff run signoff/lut_tile_sustained.toml -D workload=sustained -j $(THREADS)
+
+build/power/lut_engine_sustained/report.json: FORCE
+	signoff run signoff/lut_engine.toml --only power -j 4 -D workload=sustained \
+		-D tile_report=$(POWER_SUSTAINED_lut_tile) --out $(@D)
+
+power_ratio: $(if $(filter lut_engine,$(LEVEL)),$(POWER_SUSTAINED_lut_engine))
+	python3 scripts/power_ratio.py build/signoff/$(LEVEL)/report.json $(POWER_SUSTAINED_$(LEVEL))
+
+.PHONY: test_power_ratio power_ratio tile_sustained_signoff
 
 # WHOLE SIGN-OFF
 
@@ -91,7 +102,7 @@ power_ratio:
 # step runs even when one before it fails, and the target fails at the end if
 # any did, so one call shows every open item.
 SIGNOFF_STEPS := "route gds views LEVEL=lut_tile" "gds LEVEL=lut_engine" \
-	"tile_signoff" "top_signoff" "power_ratio LEVEL=lut_tile" "ir_instances" "flat_timing" \
+	"tile_signoff" "tile_sustained_signoff" "top_signoff" "power_ratio LEVEL=lut_tile" "power_ratio LEVEL=lut_engine" "ir_instances" "flat_timing" \
 	"scan_shift LEVEL=lut_tile" "scan_shift LEVEL=lut_engine" "four_state_sim LEVEL=lut_tile" \
 	"four_state_sim LEVEL=lut_engine" "shift_hold LEVEL=lut_tile" "shift_hold LEVEL=lut_engine" \
 	"vt_share LEVEL=lut_tile" "vt_share LEVEL=lut_engine" "check_floorplan LEVEL=lut_tile" \

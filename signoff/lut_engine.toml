@@ -12,6 +12,7 @@ name = "lut_tile"
 lef = "build/lut_tile/views/lut_tile.lef"
 gds = "build/lut_tile/lut_tile.gds"
 lib = { slow = "build/lut_tile/views/lut_tile_SS.lib", typical = "build/lut_tile/views/lut_tile_TT.lib", fast = "build/lut_tile/views/lut_tile_FF.lib" }
+report = "$tile_report"
 
 [[mode]]
 name = "func"
@@ -67,8 +68,11 @@ load_ff = 10
 
 # The power and drop workload is the virus run, measured over its index
 # stream; -D workload=sustained gives the sustained run's power for the ratio.
+# Each tile counts with the power of the tile's own run, which for the
+# sustained figure is a tile run of that workload (tile_report).
 [vars]
 workload = "virus"
+tile_report = "build/signoff/lut_tile/report.json"
 
 [power]
 workload = "test=$workload"
