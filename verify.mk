@@ -42,8 +42,8 @@ ir_instances:
 		--vss build/signoff/lut_engine/ir/VSS.voltage.csv --tile-vdd build/signoff/lut_tile/ir/VDD.voltage.csv \
 		--tile-vss build/signoff/lut_tile/ir/VSS.voltage.csv --supply 0.70
 
-test: test_model test_check_floorplan test_ir_instances test_power_ratio test_scan_shift test_four_state test_vt_share bench
-	@echo "8 passed, 0 failed"
+test: test_model test_check_floorplan test_ir_instances test_ir_maps test_power_ratio test_scan_shift test_four_state test_vt_share bench
+	@echo "9 passed, 0 failed"
 
 .PHONY: bench test_model test_ir_instances ir_instances test
 
@@ -102,7 +102,7 @@ power_ratio: $(if $(filter lut_engine,$(LEVEL)),$(POWER_SUSTAINED_lut_engine))
 # step runs even when one before it fails, and the target fails at the end if
 # any did, so one call shows every open item.
 SIGNOFF_STEPS := "route gds views LEVEL=lut_tile" "gds LEVEL=lut_engine" \
-	"tile_signoff" "tile_sustained_signoff" "top_signoff" "power_ratio LEVEL=lut_tile" "power_ratio LEVEL=lut_engine" "ir_instances" "flat_timing" \
+	"tile_signoff" "tile_sustained_signoff" "top_signoff" "power_ratio LEVEL=lut_tile" "power_ratio LEVEL=lut_engine" "ir_instances" "ir_maps" "flat_timing" \
 	"scan_shift LEVEL=lut_tile" "scan_shift LEVEL=lut_engine" "four_state_sim LEVEL=lut_tile" \
 	"four_state_sim LEVEL=lut_engine" "shift_hold LEVEL=lut_tile" "shift_hold LEVEL=lut_engine" \
 	"vt_share LEVEL=lut_tile" "vt_share LEVEL=lut_engine" "check_floorplan LEVEL=lut_tile" \
