@@ -74,6 +74,7 @@ set early_tap_offset 4.0               ;# um east of the south tap, its early tw
 set clock_delay_cell BUFx2_ASAP7_75t_L ;# matched delay between a tap and its groups
 set clock_delay_step 18                ;# ps, first guess of one delay cell at SS
 set clock_match 8                      ;# ps left between a group and its tile
+set clock_trim_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL} ;# flavours of the last delay cell
 set clock_delay_spacing 3.0            ;# um between the cells of a delay chain
 set clock_feeder_delay 25              ;# ps, a feeder buffer on a trunk net
 set clock_climb_margin 36              ;# ps of delay cells left to take out on the routes

@@ -355,3 +355,69 @@ proc match_clock_branches {stage estimate before after} {
         }
     }
 }
+
+# FINE TRIM
+
+# Whole delay cells leave a branch up to half a cell, about 10 ps, from its
+# tile, and a tile's port registers spread over some 14 ps, so a boundary pair
+# could stand past 20 ps. The cell of each chain nearest its group then takes
+# the threshold flavour that brings the branch nearest its tile at the worse
+# of SS and FF, a step of a few ps. The flavours share one footprint, so the
+# routes stay as they are.
+proc trim_clock_branches {stage estimate} {
+    global clock_trim_cells
+    uplevel #0 $estimate
+    lassign [tile_columns] tiles edges
+    set targets [tile_targets $tiles]
+    set fast_targets [tile_targets $tiles ff]
+    set misses_before {}
+    set misses_after {}
+    set swapped 0
+    foreach branch [clock_branches] {
+        lassign $branch name column head chain registers
+        if {![regexp {^clock_group_(north_index_slice|north_broadcast|south_drain_capture)_} $name] || ![llength $chain]} {
+            continue
+        }
+        if {[string match clock_group_*_broadcast_* $name]} {
+            set target [broadcast_target $targets]
+            set fast_target [broadcast_target $fast_targets]
+        } else {
+            set target [lindex $targets $column]
+            set fast_target [lindex $fast_targets $column]
+        }
+        set probe [lindex $registers 0]
+        set gap [expr {$target - [mean_arrival $registers ss clk]}]
+        set fast_gap [expr {$fast_target - [mean_arrival $registers ff clk]}]
+        set arrival [mean_arrival [list $probe] ss clk]
+        set fast_arrival [mean_arrival [list $probe] ff clk]
+        set cell [lindex $chain 0]
+        set kept [[$cell getMaster] getName]
+        set best_master $kept
+        set best [expr {max(abs($gap), abs($fast_gap))}]
+        lappend misses_before $best
+        $cell setDoNotTouch 0
+        foreach master $clock_trim_cells {
+            if {$master eq $kept} {
+                continue
+            }
+            $cell swapMaster [[ord::get_db] findMaster $master]
+            set moved [expr {[mean_arrival [list $probe] ss clk] - $arrival}]
+            set fast_moved [expr {[mean_arrival [list $probe] ff clk] - $fast_arrival}]
+            set miss [expr {max(abs($gap - $moved), abs($fast_gap - $fast_moved))}]
+            if {$miss < $best - 0.5} {
+                set best_master $master
+                set best $miss
+            }
+        }
+        $cell swapMaster [[ord::get_db] findMaster $best_master]
+        $cell setDoNotTouch 1
+        lappend misses_after $best
+        if {$best_master ne $kept} {
+            incr swapped
+        }
+    }
+    if {[llength $misses_before]} {
+        puts [format "clock trim, %s: %d of %d branches took another flavour, worst miss %.1f ps before and %.1f ps after" \
+            $stage $swapped [llength $misses_before] [tcl::mathfunc::max {*}$misses_before] [tcl::mathfunc::max {*}$misses_after]]
+    }
+}
