@@ -85,7 +85,7 @@ POWER_SUSTAINED_lut_tile := build/signoff/lut_tile_sustained/report.json
 POWER_SUSTAINED_lut_engine := build/power/lut_engine_sustained/report.json
 
 tile_sustained_signoff:
-	signoff run signoff/lut_tile_sustained.toml -D workload=sustained -j $(THREADS)
+	signoff run signoff/lut_tile_sustained.toml -D workload=sustained -j $(THREADS) $(RECORD)
 
 build/power/lut_engine_sustained/report.json: FORCE
 	signoff run signoff/lut_engine.toml --only power -j 4 -D workload=sustained \
@@ -108,17 +108,20 @@ SIGNOFF_STEPS := "route gds views LEVEL=lut_tile" "gds LEVEL=lut_engine" \
 	"vt_share LEVEL=lut_tile" "vt_share LEVEL=lut_engine" "check_floorplan LEVEL=lut_tile" \
 	"check_floorplan LEVEL=lut_engine"
 
+# RECORD=--record writes each run's figures to runs/signoff.csv.
+RECORD ?=
+
 tile_signoff:
-	signoff run signoff/lut_tile.toml -j $(THREADS)
+	signoff run signoff/lut_tile.toml -j $(THREADS) $(RECORD)
 
 top_signoff:
-	signoff run signoff/lut_engine.toml -j $(THREADS)
+	signoff run signoff/lut_engine.toml -j $(THREADS) $(RECORD)
 
 signoff:
 	@failed=""; \
 	for step in $(SIGNOFF_STEPS); do \
 		echo "=== make $$step"; \
-		$(MAKE) --no-print-directory $$step THREADS=$(THREADS) || failed="$$failed; $$step"; \
+		$(MAKE) --no-print-directory $$step THREADS=$(THREADS) RECORD=$(RECORD) || failed="$$failed; $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: failed$$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
