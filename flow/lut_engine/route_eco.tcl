@@ -290,6 +290,25 @@ if {[llength $late_pins]} {
     set late_received [add_receivers $late_pins $eco_late_receiver_slack 1]
     puts "route eco: $late_received more nets end at a receiving buffer"
     upsize_drivers [slew_violators $eco_slew_aim]
+
+    # A net that is still slow behind its largest driver gets wide wires. One
+    # such net from the sequencer to the drain collector took 212 um of M6 to
+    # reach a free M7 track across the tile row, with 508 ps at its receiver.
+    # At three times the width and twice the spacing it came to 90 ps.
+    create_ndr -name crossing_wide -width {M2:M7 *3} -spacing {M2:M7 *2}
+    set widened 0
+    foreach name [slew_violators $eco_slew_aim] {
+        set net [$block findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
+            continue
+        }
+        assign_ndr -ndr crossing_wide -net [$net getName]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        incr widened
+    }
+    puts "route eco: $widened nets routed again with wide wires"
     incr routed_again [route_again $state]
 }
 set antenna_violations [check_antennas -report_file $build/reports/route_eco_antenna.rpt]
