@@ -21,7 +21,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The top's IR share cannot be met with an ordinary mesh. At 3 to 5 W/mm² over the tile, a mesh that dropped 1.3% at 1.6 W/mm² drops 2.7 to 4% against the top's 1.8%, and same-rail bumps are 70.7 um apart, not 50.
      - high
      - M8 and M9 straps at least 2 um wide at a pitch of 10 um or less per rail, M7 over every tile, tile M5 and M6 sized for 0.6% at 5 W/mm², grid sized by an IR run on the first top floorplan.
-     - runs/ir_grid_study.rst sized the grid on the first floorplan with a stand-in tile. On the routed top the drop first missed the top's 1.8% (1.87% on VDD, 1.95% on VSS) at piles of clock buffers in the north band. With the tree's buffers moved among their loads, sign-off's drop at virus power is 1.31% (VDD) and 1.37% (VSS) on run 41, and ``make ir_instances`` gives 1.58% at worst (tile 2, VSS) against 3% per instance rail, with the tile's own 0.218% added (runs/top_matching.rst).
+     - runs/ir_grid_study.rst sized the grid on the first floorplan with a stand-in tile. On the routed top the drop first missed the top's 1.8% (1.87% on VDD, 1.95% on VSS) at piles of clock buffers in the north band. With the tree's buffers moved among their loads, sign-off's drop at virus power is 1.37% (VDD) and 1.39% (VSS) on the release run 50, at the stronger virus of the power ratio, and ``make ir_maps`` gives 1.64% at worst (tile 2, VSS) against 3% per instance rail, with the tile's own drop added. Without the move the top's VDD drop is 1.83% on the same flow (run 49, runs/ir_maps.rst).
    * - R3
      - At one plane, a rule that waits for the next K-step's tables stalls every K-step. Row 7 swaps at A+8, so its next table cannot be in place when ``idx_ready`` is decided at A+7, which costs one to four bubbles per K-step.
      - high
@@ -36,7 +36,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A flow SDC with ``scan_en`` = 1 leaves about 6,650 of the tile's 8,200 flops untimed in shift, because ASAP7 clock gates held at SE = 1 pass no rising edge in the timer. Shift hold at FF is then first seen at sign-off.
      - medium
      - The flow's SDC leaves ``scan_en`` and ``test_mode`` free, and only the sign-off modes set them.
-     - ``make shift_hold``: the routed tile passes at SS and FF (+5.8 ps at FF over 10,229 scan inputs, none untimed). The routed top passes at SS and misses at FF by 12.0 ps on 14 endpoints (open). Sign-off's shift mode of both levels is in runs/tile_signoff.rst and runs/top_signoff.rst.
+     - ``make shift_hold`` on run 50: the routed tile holds by +15.0 ps at SS and +7.5 ps at FF, and the routed top by +18.4 ps at SS and +8.1 ps at FF over 8,253 scan inputs, none untimed in either level. Sign-off's shift mode holds by +7.0 ps (tile) and +7.1 ps (top) at FF (runs/release.rst).
    * - R6
      - A registered ``scan_en`` at the tile port sits on a chain. Once shift data reaches it, idle clock gates stop the tables and accumulators and the chains corrupt.
      - medium
@@ -51,12 +51,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The 60 and 120 ps skew budgets fall on register-to-register crossings at the tile edge. At FF an LVT scan flop leaves about 6.5 ps of hold margin, so 60 ps of skew costs about five hold buffers on each index bit.
      - medium
      - The top's tree is balanced to the latency of the tile port registers, and each boundary pair is within 20 ps at SS and FF.
-     - ``make flat_timing`` on the routed top and tiles, with the top's own clock structure of one tap per tile and matched branches: on run 41, hold on the tile pin nets is met (+27.1 ps at FF), skew across the hierarchy is 38.0 ps at SS, and boundary skew is 18.8 ps at SS and 17.5 ps at FF against 20 ps (runs/top_matching.rst). Tile pin nets carry up to 4 hold buffers, most of them inside the tile, which repairs hold at its own ports (open, runs/top_matching.rst).
+     - ``make flat_timing`` on the routed top and tiles of the release run 50 (runs/tile_port_hold.rst): hold on the tile pin nets is met (+36.6 ps at FF, +103.5 ps at SS), skew across the hierarchy is 42.5 ps at SS, and boundary skew is 15.0 ps at FF and −20.4 ps at SS, one of 3,504 pairs 0.4 ps past 20 ps (open). With the tile's minimum port delays derived from the top's side of each crossing, tile pin nets carry at most 3 hold buffers (40 nets) against the budget of two that the plan now derives with the derates (rows T1 to T6), 5,376 in all against 6,578 on run 41 (open).
    * - R9
      - The accumulator's slot read, 24-bit add and write is a second one-cycle path left out of the budget, about 695 ps in LVT at SS with a full 8:1 read select. The budget line also let a 744 ps path pass.
      - medium
      - Slot pre-decoded one-hot in the sideband, the accumulator path in the budget table, and the placement gate written as WNS no worse than −35 ps and positive at sign-off.
-     - Placed timing of the tile at SS with scan flops, 5% derates and ideal clocks (runs/tile_placement.rst): WNS 0, worst PE path +30.6 ps, worst accumulator path +82.5 ps. The tile's sign-off gives +15.6 ps of setup at SS (runs/tile_signoff.rst). The placed top with ideal clocks (``make top_timing``) has WNS 0 at SS on run 36, against -80.7 ps before its broadcast trunks and band detour moves, and +23.1 ps of setup at sign-off (runs/top_broadcast.rst); run 41 keeps that placement and gives +22.5 ps. Other placement seeds gave -94.3 and -81.6 ps.
+     - Placed timing of the tile at SS with scan flops, 5% derates and ideal clocks (runs/tile_placement.rst): WNS 0, worst PE path +30.6 ps, worst accumulator path +82.5 ps. The tile's sign-off gives +16.3 ps of setup at SS on run 50. The placed top with ideal clocks (``make top_timing``) has WNS +6.4 ps (WNS 0) at SS at the committed seed, and the top's sign-off gives +19.6 ps of setup on run 50. Placement seeds 2 and 3 miss the gate (−81.0 and −50.1 ps) but close at sign-off once routed (+23.1 and +15.4 ps, runs/top_seeds.rst).
    * - R10
      - A beat is lost on the edge at which reset takes effect, because the synchronized reset clears the ingress valid at the same edge as a handshake completes with the registered ready still 1. The same holds for PREADY.
      - low
@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Sign-off never checks shift hold on clock-gated flops. Its shift mode sets ``scan_en`` = 1 by case analysis, so the gated tables and accumulators have no clock edge in the timer there either.
      - medium
      - A project timing run on the routed netlist with ``scan_en`` free, at SS and FF.
-     - ``make shift_hold`` times the routed netlist with ``scan_en`` and ``test_mode`` free at SS and FF and fails on any untimed scan input or hold miss. The tile passes; the top misses by 12.0 ps at FF (open, ``shift_hold_free``).
+     - ``make shift_hold`` times the routed netlist with ``scan_en`` and ``test_mode`` free at SS and FF and fails on any untimed scan input or hold miss. Both levels pass on run 50: the tile by +7.5 ps and the top by +8.1 ps at FF, the worse corner (runs/release.rst).
    * - S2
      - A K-step can start before its tables are loaded when activations arrive late. The last rows are sent too close to the swap and column 3 still holds the previous table.
      - high

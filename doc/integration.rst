@@ -4,8 +4,8 @@ Integration notes
 The engine is handed to the NPU as one hardened block, ``lut_engine``, with
 its eight ``lut_tile`` instances inside. ``make handoff`` builds both levels
 from a clean checkout and gathers what the chip needs in ``build/handoff``.
-Figures below come from run 41 (runs/top_matching.rst) unless another run is
-named.
+Figures below come from run 50, the release run (runs/release.rst), unless
+another run is named.
 
 Hand-off files
 --------------
@@ -52,10 +52,10 @@ is even and VSS where it is odd, each a 20 um square pad that feeds the M9
 straps it crosses. ``lut_engine_bumps.toml`` lists those feed points, which
 sign-off used.
 
-At the virus run's power of 211.9 mW (TT, sign-off), the static drop is
-1.31% on VDD and 1.37% on VSS within the top, and 1.58% at worst for a tile
+At the virus run's power of 222.9 mW (TT, sign-off), the static drop is
+1.37% on VDD and 1.39% on VSS within the top, and 1.64% at worst for a tile
 instance at 1.25 times that power, the tile's own drop included (tile 2,
-VSS, ``make ir_instances``). The chip's share of the 3% budget starts at the
+VSS, ``make ir_maps``, runs/ir_maps.rst). The chip's share of the 3% budget starts at the
 bumps, so a bump array other than the one above needs a new drop run.
 
 Clocks and modes
@@ -64,9 +64,9 @@ Clocks and modes
 ============  =========  ================================================  ==============================
 clock         period     reaches                                           mean arrival at port registers
 ============  =========  ================================================  ==============================
-``clk``       709 ps     core and the eight tiles, when test_mode = 0      495.1 ps SS, 378.2 TT, 311.3 FF
-``apb_clk``   5.0 ns     APB registers and the crossing, test_mode = 0     143.2 ps SS, 99.8 TT, 75.7 FF
-``scan_clk``  10.0 ns    both trees, when test_mode = 1                    518.1 ps SS, 394.6 TT, 323.8 FF
+``clk``       709 ps     core and the eight tiles, when test_mode = 0      492.4 ps SS, 374.8 TT, 307.7 FF
+``apb_clk``   5.0 ns     APB registers and the crossing, test_mode = 0     145.6 ps SS, 101.8 TT, 77.6 FF
+``scan_clk``  10.0 ns    both trees, when test_mode = 1                    515.2 ps SS, 391.6 TT, 320.7 FF
 ============  =========  ================================================  ==============================
 
 The arrivals are sign-off's, from the clock pin to the mean of the port
@@ -83,9 +83,17 @@ Flat timing
 
 For timing across the block's edge and inside it, read ``lut_engine.v`` and
 ``lut_tile.v`` together, with ``lut_tile.spef`` for each tile instance and
-``lut_engine.spef`` for the top, as ``make flat_timing`` does. Flat, the
-hold of the paths across the tile pins is met by 27.1 ps at FF and the
-boundary clock skew is at most 18.8 ps at SS and 17.5 ps at FF.
+``lut_engine.spef`` for the top, as ``make flat_timing`` does. Flat, setup
+holds by 10.8 ps at SS and hold by 7.5 ps at FF, the paths across the tile
+pins hold by 36.6 ps at FF, and the skew across the hierarchy is 42.5 ps at
+SS. The boundary clock skew is 15.0 ps at FF and 20.4 ps at SS, where one of
+3,504 register pairs stands 0.4 ps past the plan's 20 ps.
+
+The tile's own timing views count on the top's side of each crossing that
+the plan derives (doc/plan.rst, tile port budgets): at least 35 ps at FF
+from a register's clock pin to the driver of an index, reset or pop pin, and
+55 ps to a table bus or sideband pin. A chip that reuses the tile elsewhere
+must keep those, or time the crossing flat.
 
 Scan
 ----
@@ -107,9 +115,12 @@ alone does is given in doc/interface.rst.
 Virus stimulus
 --------------
 
-``virus_stimulus.txt`` holds the inputs of the bench's ``virus`` run (one
-weight plane, random activations and indices, tables refreshed back to back)
-as the block samples them. Each line is one rising edge, of ``clk`` (time,
+``virus_stimulus.txt`` holds the inputs of the bench's ``virus`` run as the
+block samples them: one weight plane, tables refreshed back to back, index
+beats that are each the complement of the one before from a random beat at
+each K-step, and random activations whose chunks give table entries of one
+sign that alternates by row and K-step, so that every PE's value changes sign
+on every beat. Each line is one rising edge, of ``clk`` (time,
 ``test_mode``, ``scan_en``, ``rst_n``, the activation and index ports in
 hexadecimal, ``res_ready``) or of ``apb_clk`` (time, ``apb_rst_n`` and the
 APB request). A module bound into the bench (``tb/stimulus_dump.sv``) writes
@@ -119,10 +130,30 @@ and drop count this run's activity from 331 to 1,783 ns, the span of its
 index stream, and its power is at least 1.3 times that of the sustained
 workload (runs/power_ratio.rst).
 
+Not run or estimated
+--------------------
+
+- Power and drop are sign-off's, at TT from a zero-delay simulation, so
+  glitch power is left out. The drop is static, with each rail fed at the
+  points in ``lut_engine_bumps.toml``, and no dynamic drop was run.
+- The per-instance drop adds the top's drop at each instance's power pin
+  node to the tile's own drop. The top's report holds one node for each
+  instance and rail, so the top's part is one value for the whole tile
+  (runs/ir_maps.rst).
+- The top's timing views cover ``func`` only. Shift was timed at sign-off on
+  the flat layout and by ``make shift_hold``.
+- Flat timing is the project's own run. Sign-off times the top by the tile's
+  views.
+- The hand-off was loaded once as the chip would load it, with ``make
+  handoff_load`` (runs/release.rst). No chip-level run was made.
+
 Open items
 ----------
 
-The block passes its sign-off at both levels. Flat timing still finds up
-to 4 hold buffers on a tile pin net, against the plan's one, most of them
-inside the tiles (signoff/pending, runs/top_matching.rst). They cost area
-and a little power and no timing.
+The block passes sign-off at both levels. Flat timing still misses two
+targets of the plan (``signoff/pending``, runs/tile_port_hold.rst): one of
+3,504 boundary register pairs stands at 20.4 ps against 20 ps at SS, and 40
+tile pin nets carry three hold buffers against two. The paths across the
+tile pins hold by 36.6 ps at FF, so neither costs timing. The tile's own
+views rely on the top's side of each crossing, which flat timing checks
+through its shortest delay only (doc/design_review.rst, T1).

@@ -290,9 +290,9 @@ top, worst node                       12.9 mV, 1.85%   13.8 mV, 1.97%   2.25%
 worst instance, tile budget of 0.6%   2.22% (tile 0)   2.31% (tile 0)   3%
 ====================================  ===============  ===============  =====
 
-The instance figures add the tile's budget of 0.6% in place of its own drop, which was not measured for that run. The stand-in has the earlier outline of 56 × 168 um, so the study is repeated on the real tile abstract with the tile's own drop. Hot spots are cleared with added straps and vias and by spreading clock buffers, with routing and timing held.
+The instance figures add the tile's budget of 0.6% in place of its own drop, which was not measured for that run, and the stand-in has the earlier outline of 56 × 168 um. The routed top and tile replace the study: sign-off measures each level at the virus power on the real layout, and ``make ir_maps`` draws the combined drop of every instance (runs/ir_maps.rst). Hot spots are cleared with added straps and vias and by spreading clock buffers, with routing and timing held.
 
-On the routed top the drop first came to 1.87% on VDD and 1.95% on VSS, at piles of clock buffers that the tree builder had left at the edges of the sequencer region. Wider M7 straps took 0.2 to 0.3 points off but moved timing (runs/top_signoff.rst). Spreading the buffers among their loads cleared both hot spots with the grid unchanged: sign-off gives 1.35% and 1.34%, and every instance rail holds at 1.59% or less at 1.25 times the virus power (runs/top_clock.rst).
+On the routed top the drop first came to 1.87% on VDD and 1.95% on VSS, at piles of clock buffers that the tree builder had left at the edges of the sequencer region. Wider M7 straps took 0.2 to 0.3 points off but moved timing (runs/top_signoff.rst). Spreading the buffers among their loads cleared both hot spots with the grid unchanged. On the release run, with the stronger virus of the power ratio, sign-off gives 1.37% on VDD and 1.39% on VSS, and every instance rail holds at 1.64% or less at 1.25 times the virus power (runs/ir_maps.rst, which also gives each instance before and after that fix).
 
 Clock tree
 ----------
@@ -311,7 +311,7 @@ Clock tree
 - The core reset synchronizer leads its tile by 25 ps, because its paths to the drain counters at the far side of the tile row are the top's longest. It also reaches ``res_valid`` through the port's reset gate, so its lead stays within the port skew of 35.5 ps.
 - In shift both trees carry ``scan_clk``. A chain of delay cells on the APB mux's ``scan_clk`` input matches the APB tree to the core tree there, so the functional paths between the two trees hold in shift without buffers that would break their bound in function.
 
-With the tree builder's own structure the routed registers spread over 110 to 190 ps and the boundary pairs differed by up to 132 ps (runs/top_signoff.rst). The structure above, with the broadcast registers in one group aimed at the middle of the tiles, and the branches that face the tiles matched at SS and FF together, brings the boundary pairs to within 18.8 ps at SS and 17.5 ps at FF, against 20 ps, and the skew across the hierarchy to 38.0 ps (runs/top_matching.rst, run 41). Matched at SS alone, the top's delay cells left those branches up to 7 ps earlier at FF, since the tile's tree, with its long wires, gains less from the fast corner.
+With the tree builder's own structure the routed registers spread over 110 to 190 ps and the boundary pairs differed by up to 132 ps (runs/top_signoff.rst). The structure above, with the broadcast registers in one group aimed at the middle of the tiles, and the branches that face the tiles matched at SS and FF together, brought the boundary pairs to within 18.8 ps at SS and 17.5 ps at FF on run 41 (runs/top_matching.rst). On the tile with its derived port budgets, the last delay cell of each branch facing the tiles also takes the threshold flavour that brings the branch nearest its tile. The release run 50 has 20.4 ps at SS on one of 3,504 pairs, 0.4 ps past the budget, and 15.0 ps at FF, with 42.5 ps of skew across the hierarchy (runs/tile_port_hold.rst). Matched at SS alone, the top's delay cells left those branches up to 7 ps earlier at FF, since the tile's tree, with its long wires, gains less from the fast corner.
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~

@@ -30,6 +30,15 @@ top run 22            lut_engine   GDS, sign-off    +12.5    0        +3.6 TT   
 top run 31            lut_engine   GDS, sign-off    +16.2    0        +9.4 FF    0         0      n/a              top_broadcast.rst
 top run 36            lut_engine   GDS, sign-off    +23.1    0        +9.4 FF    0         0      5,783.8          top_broadcast.rst
 top run 41            lut_engine   GDS, sign-off    +22.5    0        +4.0 FF    0         0      5,798.4          top_matching.rst
+run 43                lut_tile     GDS (flow)       met      0        +4.3 FF    0         0      n/a              tile_port_hold.rst
+run 44                lut_engine   GDS, flat        met      0        +5.6 FF    0         0      n/a              tile_port_hold.rst
+run 44s2, 44s3        lut_engine   GDS, timing      −24.4    n/a      +8.3 FF    0         0      n/a              top_seeds.rst
+run 45                lut_engine   GDS, flat        met      0        +8.1 FF    0         0      n/a              tile_port_hold.rst
+run 46                lut_engine   GDS, sign-off    −6.4     −6.4     +7.1 FF    0         0      5,737.9          release.rst
+runs 47, 48           lut_engine   GDS, timing      +15.4    0        +5.9 FF    0         0      n/a              top_seeds.rst
+run 49                lut_engine   GDS, power, IR   n/a      n/a      n/a        0         n/a    n/a              ir_maps.rst
+run 50 (release)      lut_tile     GDS, sign-off    +16.3    0        +7.0 FF    0         0      5,212.0          release.rst
+run 50 (release)      lut_engine   GDS, sign-off    +19.6    0        +7.1 FF    0         0      5,737.9          release.rst
 ====================  ===========  ===============  =======  =======  =========  ========  =====  ===============  ======================
 
 "(est)" marks the synthesis tool's own estimate with ideal clocks and no
@@ -38,3 +47,7 @@ zero or more, whose figure the run did not record. The placement row has ideal c
 are sign-off's figures with extracted parasitics at SS (setup) and FF (hold,
 the worse of the two modes). The DRC column counts markers of rules that
 stock blocks do not break.
+Rows marked "flow", "flat" or "timing" give the flow's own routed figures,
+or sign-off's timing alone for the seed runs, whose best and worst figures
+are in their record. Run 46 is the first clean rebuild, which missed one
+setup endpoint at sign-off (runs/release.rst).

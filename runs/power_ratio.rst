@@ -201,33 +201,44 @@ raise the ratio a little (0.01 to 0.02, before the cost of the gates). We change
 Conclusion
 ----------
 
-We adopted attempt 1. The requirement defines the virus as one plane with
-random activations and indices, so that tables refresh back to back and every
-PE switches every cycle. Attempt 1 keeps the activations uniform over INT8
-and every K-step's first index beat random, and it is the stimulus in which
-every PE's index changes on every beat. Attempt 2 reaches a wider margin, but
-only by giving the activations a fixed sign pattern, which we do not read as
-random activations.
+The first choice was attempt 1, because attempt 2's sign pattern looked less
+like random activations. The requirement holds the ratio for the engine,
+though, and at the top the clock trunk, the index ingress and the activation
+path draw much the same in both workloads, so a tile margin of 2% was not
+enough. The virus now uses attempt 2 (``ACT_ALTERNATING`` with
+``IDX_TOGGLE`` in ``test_virus``). Its activations are still drawn at random
+within the rule: a0 has a magnitude of 64 to 127, and a1 to a3 lie within a
+third of it less one, so all eight entries of a chunk take a0's sign. That
+sign alternates from row to row and from one K-step to the next, and the
+bench checks the rule on every staged beat before the job starts. With ROWS
+= 10, row 9 of one K-step and row 0 of the next carry the same sign, so the
+table bus keeps its sign once at each K-step boundary. The sustained run is
+unchanged.
 
-The bench change adds the kind ``IDX_TOGGLE`` to ``stage_random_block``, and
-only ``test_virus`` uses it. The figures of attempt 1 come from the study
-copies above, not from ``make power_ratio`` on the committed bench, and its
-margin over 1.3 is 2% on one layout, so the ratio stays listed until the next
-whole sign-off of each level measures it.
+The engine
+----------
 
-=====================  ============  ============
-figure                 before        attempt 1
-=====================  ============  ============
-virus power            18.37 mW      20.95 mW
-sustained power        15.82 mW      15.82 mW
-ratio                  1.16          1.325
-virus, clock alone     7.97 mW       7.97 mW
-=====================  ============  ============
+``make power_ratio`` at each level divides the virus power of that level's
+whole sign-off run by the sustained power of a run of its own. At the top,
+each tile counts with the power of the tile's own run of the same workload:
+the sustained tile figure is a whole tile sign-off on the sustained workload
+(``signoff/lut_tile_sustained.toml``), because sign-off counts a hardened
+block's power only from a run of it that passed. Figures from run 50, the release run (runs/release.rst),
+at TT over each run's index stream:
 
-The bench passes all twelve runs in Verilator with the change, and the virus
-run prints ``FIGURE throughput_pct 100``. The drop with attempt 2's stronger
-virus was 0.174% on VDD and 0.220% on VSS, well inside the tile's 0.6%, so the
-drop of attempt 1 lies below that, though it was not measured on its own.
+=======================  ======  =========  =====
+power (mW)               virus   sustained  ratio
+=======================  ======  =========  =====
+tile (own run)           22.13   15.71      1.409
+eight tiles, in the top  177.06  125.66
+top's own cells          45.80   33.95
+engine (top report)      222.85  159.61     1.396
+=======================  ======  =========  =====
+
+The top's own cells draw more in the virus as well, since its index ingress
+and activation path carry the same toggling beats, so the engine's ratio
+stays close to the tile's. The drop of both levels is signed off at this
+virus (runs/ir_maps.rst), and ``make handoff`` writes its port stimulus.
 
 Not checked
 -----------
@@ -235,11 +246,7 @@ Not checked
 - Glitches are left out of the power check (zero-delay activity). The
   inverting indices will make the lookup and add glitch more, so the real
   ratio is likely higher, but that is not measured.
-- The ratio of the whole engine has not been measured, because the top is not
-  routed. The new virus also raises the toggle rate of the top's index
-  ingress and activation path.
 - The power check runs at TT only, as sign-off sets it.
-- The top's own sign-off checks, which use the same bench, were not run with
-  the change when this was written.
-- The split of logic by function is a structural estimate. A cell that feeds
-  several groups is split among them by the number of registers it reaches.
+- The split of logic by function above is a structural estimate. A cell that
+  feeds several groups is split among them by the number of registers it
+  reaches.

@@ -1,0 +1,74 @@
+Static drop maps of every tile instance
+=======================================
+
+The requirement limits the static drop of each rail to 3% at 1.25 times the
+virus power at every one of the eight placed tiles. Sign-off measures each
+level at the virus power, the tile from its M6 pins and the top from its
+bumps to the tile pins and its own cells. ``make ir_maps``
+(``scripts/ir_maps.py``) reads both levels' voltage reports of the same
+sign-off run and draws, for each instance and rail, the combined drop at
+1.25 times the virus power over the tile's area: at each point the tile's own
+drop there plus the top's drop at that instance's power pin. The top's
+report holds one node for each instance and rail (an M6 strap near the
+tile's centre), so the top's part is one value for the whole instance. The
+tile's part is the same in every instance.
+
+.. image:: ir_maps.png
+   :width: 640
+
+The picture is from run 50, the release run (``runs/ir_maps.png``, drawn by ``make
+ir_maps``): the top's own cells and the eight instances for VDD, then for
+VSS, each panel with its worst point circled and the bump centres of its
+rail marked.
+
+Worst point by instance and rail
+--------------------------------
+
+At 1.25 times the virus power, in % of 0.70 V, against 3%. Run 49 is the
+release flow with the step that moves the top's clock buffers among their
+loads taken out, so it shows the drop before that hot-spot fix on today's
+design. Route 3 (runs/top_signoff.rst) had the same fault but was measured
+at the top only.
+
+=========  =======  =======  =======  =======
+instance   VDD, 49  VDD, 50  VSS, 49  VSS, 50
+=========  =======  =======  =======  =======
+tile 0     1.38     1.38     1.43     1.43
+tile 1     1.50     1.50     1.57     1.57
+tile 2     1.45     1.44     1.65     1.64
+tile 3     1.20     1.20     1.55     1.55
+tile 4     1.09     1.09     1.24     1.24
+tile 5     1.16     1.15     1.28     1.28
+tile 6     1.42     1.42     1.40     1.41
+tile 7     1.45     1.45     1.56     1.57
+top cells  1.83     1.37     1.79     1.39
+=========  =======  =======  =======  =======
+
+The top's own row is sign-off's drop at the virus power, against the top's
+share of 1.8%. Run 49's VDD misses it at a pile of clock leaf buffers of tile
+4's index slice at (308, 190) um, and its VSS peak sits at a trunk buffer at
+(181, 191) um. Moving each clock buffer among its loads takes both off, with
+the grid unchanged. The instances hardly move, because their drop comes from
+the top's grid at the tile pins, not from the north band.
+
+Hot spots left
+--------------
+
+- Inside every tile the worst point is the same: the input buffers of the
+  index port in the top row, at about (15.5, 155.2) um in the tile, north of
+  the last M6 strap. It stands about fifteen times above the tile's median,
+  but at 1.8 mV at 1.25 times the virus power it is 0.26% of the supply. The
+  clock leaf buffers along x = 37 um come next.
+- The instances differ only by the top's part, which follows the distance of
+  each tile's pin node from the nearest bump of its rail. Tile 2's VSS node
+  sits about 36 um from both nearest VSS bumps and is the worst instance rail.
+- The top's own peaks lie in the north band and follow the bump pattern:
+  VDD peaks under the VSS bumps and the other way round. The worst VDD point
+  is the core clock's input buffer at the west edge (2.8, 189.8) um, the
+  worst VSS point an index slice register of tile 4.
+
+Every instance rail holds 3% with more than 1.3 points to spare, so no strap
+or via was added in this run. The tile's input-buffer cluster is the place
+for an added M6 strap along the tile's north edge, if a later virus or a
+denser tile needs it. The maps of run 49 are not committed, and its table is
+from ``make ir_maps`` on that run's reports.

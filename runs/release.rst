@@ -1,0 +1,122 @@
+Release run
+===========
+
+Run 50 is ``make signoff THREADS=8 RECORD=--record`` on a clean clone of
+commit 81ef9f6 with an empty ``build/``. It rebuilt both levels from RTL to
+GDS, ran sign-off on the tile, on the tile at the sustained workload and on
+the top, and then every own check. Both levels' GDS were byte-identical to
+those of the runs they were tried on (the tile of run 45, the top of the
+ECO trial below). The sign-off command then ran with ``--release`` on each
+level, and ``make handoff`` and ``make handoff_load`` on the same clone.
+
+The clean rebuild before it
+---------------------------
+
+Run 46 was the same command at commit dc76f3e. Its tile passed, and its top
+failed sign-off on one net, from ``u_seq_ctrl.tile_valid`` through a BUFx16f
+to a receiving buffer of the routed ECO across the tile row:
+
+::
+
+    fail slew/func/SS: 1 pins over; worst eco_receiver34047/A 0.5457 ns (at most 0.32)
+    fail setup/func/SS: -0.006385 ns (at least 0), u_seq_ctrl.tile_valid$_DFF_P_/QN
+         to u_drain_collect.written_valid[1]$_DFF_P_/D; 1 of 19265 endpoints miss
+
+The flow's own extraction had read that path at +15.7 ps. The net had taken
+212 um of M6 in the bands to reach a free M7 track across the tile row, so
+its driver was already the largest buffer and its load already a receiver,
+and the ECO's second round had nothing left to do. Routed again at three
+times the width and twice the spacing, it came to 90 ps at the receiver, and
+the ECO now does that to any net its second round leaves over the slew aim
+(commit 81ef9f6). Sign-off's timing of that layout passed before run 50
+started.
+
+Sign-off
+--------
+
+::
+
+    SIGNOFF PASS lut_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lut_tile_sustained: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lut_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+With ``--release`` (record judged against the figures run 50 wrote):
+
+::
+
+    SIGNOFF PASS lut_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lut_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+=====================================  ======================  ======================
+figure (sign-off)                      tile                    top
+=====================================  ======================  ======================
+setup, func SS                         +16.3 ps                +19.6 ps
+hold, func FF                          +7.0 ps                 +7.1 ps
+hold, shift FF (SS)                    +7.0 ps (+14.9)         +7.1 ps (+14.7)
+port skew, SS                          8.1 ps                  21.6 ps (35.5)
+clock skew                             13.2 ps                 79.1 ps
+power, virus (sustained)               22.13 mW (15.71)        222.85 mW (159.61)
+static drop VDD, VSS                   0.209%, 0.205%          1.367%, 1.393%
+cells placed, cell area                25,999, 5,212.0 um2     37,466, 5,737.9 um2
+wire length                            141,678 um              401,603 um
+DRC, router violations                 0, 0                    0, 0
+=====================================  ======================  ======================
+
+The top's port skew limit is 5% of the period (35.5 ps). The DRC check ran
+the deck on 206 of the top's 1,029 windows, as sign-off samples them, and
+found no marker of a rule that stock blocks keep.
+
+Own checks
+----------
+
+::
+
+    power_ratio LEVEL=lut_tile    virus 22.132 mW, sustained 15.708 mW, ratio 1.409 (at least 1.3)
+    power_ratio LEVEL=lut_engine  virus 222.852 mW, sustained 159.606 mW, ratio 1.396 (at least 1.3)
+    ir_instances                  0 of 16 instance rails miss (worst 1.64%, tile 2, VSS)
+    ir_maps                       0 of 16 instance rails miss 3%
+    flat_timing                   FLAT TIMING FAIL: 3 of 40 items fail
+    scan_shift LEVEL=lut_tile     scan_shift PASS: 8 of 8 chains pass
+    scan_shift LEVEL=lut_engine   scan_shift PASS: 8 of 8 chains pass
+    four_state_sim LEVEL=lut_tile     201 checks of drn_valid, 0 unknown
+    four_state_sim LEVEL=lut_engine   452 core and 70 APB checks, 0 unknown, 0 wrong
+    shift_hold LEVEL=lut_tile     verdict PASS (worst hold +15.0 ps SS, +7.5 ps FF)
+    shift_hold LEVEL=lut_engine   verdict PASS (worst hold +18.4 ps SS, +8.1 ps FF)
+    vt_share LEVEL=lut_tile       slvt_share_pct 4.77 against at most 28: PASS
+    vt_share LEVEL=lut_engine     slvt_share_pct 9.91 against at most 28: PASS
+    check_floorplan LEVEL=lut_tile    15 passed, 0 failed (utilization 63.5% against 62%)
+    check_floorplan LEVEL=lut_engine  14 passed, 0 failed (channels 5.13 um against 10 um)
+    signoff: failed; flat_timing
+
+Flat timing fails on the two plan targets in ``signoff/pending``: the
+boundary skew at SS (−20.4 ps on one of 3,504 pairs) and the hold buffers on
+a tile pin net (three on 40 nets against two). Its other 37 items pass:
+setup +10.8 ps at SS, hold +7.5 ps at FF, hold across the tile pins +36.6 ps
+at FF, skew 11.7 ps within a tile and 42.5 ps across the hierarchy, and the
+top's side of each crossing within its budget (runs/tile_port_hold.rst).
+
+Hand-off
+--------
+
+``make handoff`` on the same clone gathered 25 files in
+``build/handoff`` (both levels' GDS, LEF, Liberty at SS, TT and FF, routed
+netlist, SPEF, SDC of each mode and grid report, and the top's bump feed
+points and virus stimulus). ``make handoff_load`` then loaded them as the
+chip would:
+
+::
+
+    files_missing 0
+    unlinked_instances_SS 0
+    unannotated_drivers_with_loads_SS 0
+    worst_setup_SS 13.9 u_drain_collect.reserved[3]$_DFF_P_/D
+    worst_hold_FF 8.1 u_act_ingress.g_lane[0].g_entry[2].entry[18]$_DFF_P_/SI
+    gds_lut_engine_lut_tile_instances 8
+    gds_lut_tile_in_top_matches_tile_gds yes (193 child cells, 416002 instances)
+    handoff_load PASS
+
+No file was missing and none failed to load. The load times the top by the
+tile's views with OpenROAD's timer and the written SDC, so its setup figure
+(+13.9 ps) is the flow's timer on the hand-off files, not sign-off's
+(+19.6 ps). Thirteen drivers without a SPEF entry have no load (full-adder
+outputs left open).
