@@ -12,7 +12,7 @@ include tools/tools.mk
 .DELETE_ON_ERROR:
 .PHONY: FORCE synth floorplan pdn scan_swap global_place scan_stitch detail_place placed_timing ir_estimate \
 	scan place views_sdc check_floorplan test_check_floorplan equivalence clean \
-	cts global_route detail_route fill gds views route equivalence_routed
+	cts global_route detail_route route_eco fill gds views route equivalence_routed
 
 # DESIGN BY LEVEL
 
@@ -64,9 +64,9 @@ synth: $(BUILD_DIR)/synth.v
 stage_script = $(firstword $(wildcard flow/$(LEVEL)/$(1).tcl) flow/$(1).tcl)
 LAYOUT_INPUTS := flow/setup.tcl $(SETTINGS) $(SDC_INPUTS)
 
-# The last routed stage, whose netlist and parasitics the checks read. A
-# level with an ECO round on its routes names that stage instead.
-ROUTED_STAGE := detail_route
+# The last routed stage, whose netlist and parasitics the checks read. Every
+# level has an ECO round on its routes.
+ROUTED_STAGE := route_eco
 include flow/lut_engine.mk
 
 # $(1): stage, $(2): the checkpoint it starts from, $(3): other inputs
@@ -91,10 +91,8 @@ $(eval $(call layout_stage,detail_place,$(BUILD_DIR)/scan_stitch.odb))
 $(eval $(call layout_stage,cts,$(BUILD_DIR)/detail_place.odb,flow/corners.tcl))
 $(eval $(call layout_stage,global_route,$(BUILD_DIR)/cts.odb,flow/corners.tcl))
 $(eval $(call layout_stage,detail_route,$(BUILD_DIR)/global_route.odb,flow/corners.tcl))
-ifneq ($(ROUTED_STAGE),detail_route)
 $(eval $(call layout_stage,$(ROUTED_STAGE),$(BUILD_DIR)/detail_route.odb,flow/corners.tcl))
 $(BUILD_DIR)/$(ROUTED_STAGE).spef $(BUILD_DIR)/$(ROUTED_STAGE).v: $(BUILD_DIR)/$(ROUTED_STAGE).odb ;
-endif
 $(eval $(call layout_stage,fill,$(BUILD_DIR)/$(ROUTED_STAGE).odb,flow/corners.tcl))
 
 # The routed stages also write the extracted parasitics and their netlists.
@@ -126,7 +124,7 @@ gds: $(GDS_FILE)
 # The top's views come from its ECO stage and read the tile's own views
 # (flow/lut_engine.mk).
 VIEW_CORNERS := SS FF TT
-VIEW_SPEF ?= $(BUILD_DIR)/detail_route.spef
+VIEW_SPEF ?= $(BUILD_DIR)/$(ROUTED_STAGE).spef
 ABSTRACT_SCRIPT ?= flow/abstract.tcl
 TIMING_VIEW_SCRIPT ?= flow/timing_view.tcl
 VIEW_INPUTS := $(BUILD_DIR)/fill.odb $(VIEW_SPEF) flow/setup.tcl $(SETTINGS) \
@@ -146,6 +144,9 @@ $(BUILD_DIR)/views/timing_%.stamp: $(BUILD_DIR)/fill.odb $(VIEW_SPEF) FORCE
 $(BUILD_DIR)/views/$(LEVEL)_%.lib: export CORNER = $*
 $(BUILD_DIR)/views/$(LEVEL)_%.lib: $(BUILD_DIR)/views/timing_%.stamp
 	$(call run_layout,$(TIMING_VIEW_SCRIPT),$(LOG_DIR)/timing_view_$*.log)
+
+# The tile's view of a corner comes with its port registers' clock offsets.
+$(BUILD_DIR)/views/$(LEVEL)_%_port_clock.txt: $(BUILD_DIR)/views/$(LEVEL)_%.lib ;
 
 views: $(BUILD_DIR)/views/$(LEVEL).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD_DIR)/views/$(LEVEL)_$(corner).lib)
 

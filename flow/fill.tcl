@@ -2,7 +2,7 @@ source flow/setup.tcl
 source flow/corners.tcl
 
 set clock_tree_built 1
-open_stage detail_route
+open_stage route_eco
 
 # FILL CELLS
 
@@ -16,5 +16,5 @@ save_stage fill
 
 # FINAL TIMING
 
-read_spef $build/detail_route.spef
+read_spef $build/route_eco.spef
 write_stage_report fill

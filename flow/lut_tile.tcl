@@ -113,6 +113,23 @@ set clock_wire_layer M5                ;# estimate layer of the tree's wires
 # 12 ps added 880 hold buffers and did not raise the routed figure.
 set hold_margin 8
 
+# ROUTED ECO
+
+# The plan's budget of hold buffers on a tile pin net. A port chain over it is
+# trimmed on the extracted routes, its kept buffers sized to the trim cell.
+set hold_buffer_budget 2
+set hold_trim_cell BUFx4
+
+# TIMING VIEWS
+
+# Port groups whose registers the top's clock branches face: name, direction
+# and ports
+set port_clock_groups {
+    index     in  {idx_data* rst_n drn_pop}
+    broadcast in  {tbl_* idx_valid idx_swap idx_slot* idx_plane* idx_first idx_last}
+    drain     out {drn_valid drn_data*}
+}
+
 # FILL
 
 # Fillers of every flavour, since a gap beside an LVT or SLVT cell takes a

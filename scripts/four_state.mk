@@ -8,7 +8,7 @@ FOUR_STATE_SEED ?= 1
 # The level's own netlist can be swapped for an earlier one while the level is
 # not routed yet (FOUR_STATE_NETLIST=build/lut_engine/detail_place.v).
 FOUR_STATE_NETLIST ?= $(BUILD_DIR)/$(ROUTED_STAGE).v
-FOUR_STATE_TILE_NETLIST ?= build/lut_tile$(if $(ROWS),-rows$(ROWS))/detail_route.v
+FOUR_STATE_TILE_NETLIST ?= build/lut_tile$(if $(ROWS),-rows$(ROWS))/route_eco.v
 
 lut_tile_FOUR_STATE_NETLISTS = $(FOUR_STATE_NETLIST)
 lut_engine_FOUR_STATE_NETLISTS = $(FOUR_STATE_TILE_NETLIST) $(FOUR_STATE_NETLIST)

@@ -15,7 +15,7 @@ SCAN_SHIFT_TOOL := python3 scripts/scan_shift.py --models $(SCAN_CELL_DIR) \
 SCAN_NETLIST ?= $(BUILD_DIR)/$(ROUTED_STAGE).v
 lut_tile_SCAN_ARGS := --shift-clock clk
 lut_engine_SCAN_ARGS := --shift-clock scan_clk --hold test_mode=1 \
-	--netlist $(SCAN_TILE_DIR)/detail_route.v --block-record lut_tile=$(SCAN_TILE_DIR)/scan_chains.txt
+	--netlist $(SCAN_TILE_DIR)/route_eco.v --block-record lut_tile=$(SCAN_TILE_DIR)/scan_chains.txt
 
 # Neither netlist is a prerequisite, so a missing one fails the check
 # instead of starting the layout.

@@ -35,7 +35,7 @@ SHIFT_HOLD_BAD_CASES := latency:'hold violations' untimed:'scan inputs without a
 test_shift_hold: override LEVEL := lut_tile
 test_shift_hold: override BUILD_DIR := build/lut_tile
 test_shift_hold:
-	@test -f build/lut_tile/detail_route.spef || { echo "test_shift_hold: the tile is not routed"; exit 1; }
+	@test -f build/lut_tile/route_eco.spef || { echo "test_shift_hold: the tile is not routed"; exit 1; }
 	@mkdir -p $(SHIFT_HOLD_DIR)/test
 	@for case in $(SHIFT_HOLD_BAD_CASES); do \
 		name=$${case%%:*}; reason=$${case#*:}; \
