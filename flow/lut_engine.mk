@@ -12,7 +12,9 @@ TILE_LAYOUT ?= $(TILE_BUILD)/pdn.def
 TILE_LEF := $(or $(wildcard $(TILE_VIEWS)/lut_tile.lef),$(BUILD_DIR)/lut_tile_standin.lef)
 TILE_LIB := $(wildcard $(TILE_VIEWS)/lut_tile_SS.lib)
 TILE_LIB_FAST := $(wildcard $(TILE_VIEWS)/lut_tile_FF.lib)
-export TILE_LEF TILE_LIB TILE_LIB_FAST
+TILE_PORT_CLOCK := $(wildcard $(TILE_VIEWS)/lut_tile_SS_port_clock.txt)
+TILE_PORT_CLOCK_FAST := $(wildcard $(TILE_VIEWS)/lut_tile_FF_port_clock.txt)
+export TILE_LEF TILE_LIB TILE_LIB_FAST TILE_PORT_CLOCK TILE_PORT_CLOCK_FAST
 
 # The top's stream takes the tile from the tile's own.
 BLOCK_LEFS := $(TILE_LEF)
@@ -21,7 +23,7 @@ BLOCK_GDS := $(TILE_BUILD)/lut_tile.gds
 # The views enter every stage stamp, so new views rerun the layout, and so
 # do the band procedures, the corners and the clock matching that several of
 # the top's stages share.
-LAYOUT_INPUTS += $(TILE_LEF) $(TILE_LIB) $(TILE_LIB_FAST) flow/lut_engine/bands.tcl flow/lut_engine/broadcast.tcl flow/lut_engine/corners.tcl \
+LAYOUT_INPUTS += $(TILE_LEF) $(TILE_LIB) $(TILE_LIB_FAST) $(TILE_PORT_CLOCK) $(TILE_PORT_CLOCK_FAST) flow/lut_engine/bands.tcl flow/lut_engine/broadcast.tcl flow/lut_engine/corners.tcl \
 	flow/lut_engine/clock_match.tcl $(REPAIR_HOOK)
 
 $(BUILD_DIR)/floorplan.stamp: $(TILE_LEF)
@@ -34,7 +36,6 @@ $(BUILD_DIR)/lut_tile_standin.lef: flow/lut_engine/tile_standin.py $(TILE_LAYOUT
 
 # Hold is repaired once more on the extracted routes, and only the touched
 # nets are routed again (flow/lut_engine/route_eco.tcl).
-ROUTED_STAGE := route_eco
 
 # VIEWS
 

@@ -73,6 +73,12 @@ set south_tap_rows_down 8              ;# rows from the south band's top to its 
 set early_tap_offset 4.0               ;# um east of the south tap, its early twin
 set clock_delay_cell BUFx2_ASAP7_75t_L ;# matched delay between a tap and its groups
 set clock_delay_step 18                ;# ps, first guess of one delay cell at SS
+
+# The tile's tree, with its long wires, is 1.66 times slower at SS than at FF,
+# and a chain of LVT delay cells 1.83 times, so a branch facing the tile that
+# met it at SS came 9 ps early at FF. SLVT cells (1.69) track the tile.
+set clock_facing_delay_cell BUFx2_ASAP7_75t_SL
+set clock_facing_delay_step 16         ;# ps, first guess of one such cell at SS
 set clock_match 8                      ;# ps left between a group and its tile
 set clock_trim_cells {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL} ;# flavours of the last delay cell
 set clock_delay_spacing 3.0            ;# um between the cells of a delay chain

@@ -129,6 +129,31 @@ proc broadcast_target {targets} {
     return [expr {([tcl::mathfunc::min {*}$targets] + [tcl::mathfunc::max {*}$targets]) / 2}]
 }
 
+# A branch that faces the tile's port registers aims at their mean arrival,
+# which the tile's views give as an offset from the middle of its tree for
+# each group of ports. The index registers stand some 4 ps before that
+# middle, so index slices matched to the middle left boundary pairs up to
+# 20.4 ps apart. Without the tile's views there is no offset.
+proc port_clock_offset {name scene} {
+    set variable [expr {$scene eq "ss" ? "TILE_PORT_CLOCK" : "TILE_PORT_CLOCK_FAST"}]
+    if {![regexp {^clock_group_(north_index_slice|north_broadcast|south_drain_capture)_} $name -> kind]} {
+        return 0.0
+    }
+    if {$::env(TILE_LIB) eq ""} {
+        return 0.0
+    }
+    set group [dict get {north_index_slice index north_broadcast broadcast south_drain_capture drain} $kind]
+    set file [open $::env($variable)]
+    set lines [split [string trim [read $file]] \n]
+    close $file
+    foreach line $lines {
+        if {[lindex $line 0] eq $group} {
+            return [lindex $line 1]
+        }
+    }
+    error "$::env($variable) gives no clock offset for the $group ports"
+}
+
 # The core reset's synchronizer reaches some 4,000 registers in both bands
 # in one cycle, and its paths to the drain counters in the south band were
 # the top's longest. Its registers see the clock this much before their
@@ -179,8 +204,11 @@ proc clock_branches {} {
 # A delay cell in front of a pin, a few microns from the load towards the
 # source. Chains placed on their loads stood 35 cells to a 3 um square by
 # the clock gates of the result FIFO.
-proc delay_in_front {iterm} {
+proc delay_in_front {iterm {master ""}} {
     global clock_delay_cell clock_delay_spacing
+    if {$master eq ""} {
+        set master $clock_delay_cell
+    }
     set block [ord::get_db_block]
     global clock_delay_serial
     if {![info exists clock_delay_serial]} {
@@ -190,7 +218,7 @@ proc delay_in_front {iterm} {
         incr clock_delay_serial
     }
     set name clock_delay_$clock_delay_serial
-    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $clock_delay_cell] $name]
+    set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
     set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     set source [$iterm getNet]
@@ -249,10 +277,14 @@ proc delay_out {cell} {
 # loses cells while it has any. The two scripts run before and after the
 # edits of a round (legalization, and on a routed layout the incremental
 # route).
+proc facing_branch {name} {
+    return [regexp {^clock_group_(north_index_slice|north_broadcast|south_drain_capture)_} $name]
+}
+
 proc match_clock_branches {stage estimate before after} {
-    global clock_delay_step clock_match
+    global clock_delay_step clock_facing_delay_step clock_facing_delay_cell clock_match
     lassign [tile_columns] tiles edges
-    set step $clock_delay_step
+    set steps [dict create 0 $clock_delay_step 1 $clock_facing_delay_step]
     set last_gaps {}
     set last_cells {}
     for {set round 1} {$round <= 6} {incr round} {
@@ -273,6 +305,8 @@ proc match_clock_branches {stage estimate before after} {
                 set target [lindex $targets $column]
                 set fast_target [lindex $fast_targets $column]
             }
+            set target [expr {$target + [port_clock_offset $name ss]}]
+            set fast_target [expr {$fast_target + [port_clock_offset $name ff]}]
             dict set gaps $name [expr {$target - [mean_arrival $registers ss clk] - [branch_lead $name]}]
             dict set fast_gaps $name [expr {$fast_target - [mean_arrival $registers ff clk] - [branch_lead $name] * $fast_ratio}]
         }
@@ -283,18 +317,20 @@ proc match_clock_branches {stage estimate before after} {
             $stage $round [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] \
             [llength $branches] [lindex $sorted 0] [lindex $sorted end] [lindex $fast_sorted 0] [lindex $fast_sorted end]]
 
-        # The delay of one cell, as the last round's cells gave it
-        set gained 0.0
-        set changed 0
-        dict for {name cells} $last_cells {
-            if {[dict exists $gaps $name] && [dict exists $last_gaps $name]} {
-                set gained [expr {$gained + [dict get $last_gaps $name] - [dict get $gaps $name]}]
-                incr changed $cells
+        # The delay of one cell of each kind, as the last round's cells gave it
+        foreach facing {0 1} {
+            set gained 0.0
+            set changed 0
+            dict for {name cells} $last_cells {
+                if {[facing_branch $name] == $facing && [dict exists $gaps $name] && [dict exists $last_gaps $name]} {
+                    set gained [expr {$gained + [dict get $last_gaps $name] - [dict get $gaps $name]}]
+                    incr changed $cells
+                }
             }
-        }
-        if {$changed != 0 && $gained / $changed > 5.0} {
-            set step [expr {$gained / $changed}]
-            puts [format "clock match: %.1f ps a delay cell" $step]
+            if {$changed != 0 && $gained / $changed > 5.0} {
+                dict set steps $facing [expr {$gained / $changed}]
+                puts [format "clock match: %.1f ps a delay cell%s" [dict get $steps $facing] [expr {$facing ? " facing a tile" : ""}]]
+            }
         }
 
         set last_gaps $gaps
@@ -312,9 +348,11 @@ proc match_clock_branches {stage estimate before after} {
             # the tile's tree, with its long wires, does, so such a branch
             # matched at SS alone came up to 7 ps earlier at FF. Other
             # branches are matched at SS, where their paths are timed.
-            if {![regexp {^clock_group_(north_index_slice|north_broadcast|south_drain_capture)_} $name]} {
+            set facing [facing_branch $name]
+            if {!$facing} {
                 set fast_gap [expr {$gap * $fast_ratio}]
             }
+            set step [dict get $steps $facing]
             set fast_step [expr {$step * $fast_ratio}]
             set nearest [expr {int(round($gap / $step))}]
             set cells 0
@@ -331,7 +369,7 @@ proc match_clock_branches {stage estimate before after} {
             }
             if {$cells > 0} {
                 for {set i 0} {$i < $cells} {incr i} {
-                    set head [delay_in_front $head]
+                    set head [delay_in_front $head [expr {$facing ? $clock_facing_delay_cell : ""}]]
                 }
             } else {
                 set cells [expr {max($cells, -[llength $chain])}]
@@ -362,8 +400,10 @@ proc match_clock_branches {stage estimate before after} {
 # tile, and a tile's port registers spread over some 14 ps, so a boundary pair
 # could stand past 20 ps. The cell of each chain nearest its group then takes
 # the threshold flavour that brings the branch nearest its tile at the worse
-# of SS and FF, a step of a few ps. The flavours share one footprint, so the
-# routes stay as they are.
+# of SS and FF, a step of a few ps. Each leaf buffer below the group driver
+# does the same for its own registers, since one leaf of tile 3's index slice
+# stood 14 ps after another and put a boundary pair 20.4 ps apart. The
+# flavours share one footprint, so the routes stay as they are.
 proc trim_clock_branches {stage estimate} {
     global clock_trim_cells
     uplevel #0 $estimate
@@ -373,6 +413,10 @@ proc trim_clock_branches {stage estimate} {
     set misses_before {}
     set misses_after {}
     set swapped 0
+    set leaf_before {}
+    set leaf_after {}
+    set leaves_swapped 0
+    set block [ord::get_db_block]
     foreach branch [clock_branches] {
         lassign $branch name column head chain registers
         if {![regexp {^clock_group_(north_index_slice|north_broadcast|south_drain_capture)_} $name] || ![llength $chain]} {
@@ -385,6 +429,8 @@ proc trim_clock_branches {stage estimate} {
             set target [lindex $targets $column]
             set fast_target [lindex $fast_targets $column]
         }
+        set target [expr {$target + [port_clock_offset $name ss]}]
+        set fast_target [expr {$fast_target + [port_clock_offset $name ff]}]
         set probe [lindex $registers 0]
         set gap [expr {$target - [mean_arrival $registers ss clk]}]
         set fast_gap [expr {$fast_target - [mean_arrival $registers ff clk]}]
@@ -415,9 +461,58 @@ proc trim_clock_branches {stage estimate} {
         if {$best_master ne $kept} {
             incr swapped
         }
+
+        # Leaves of the branch
+        set leaves [dict create]
+        foreach register $registers {
+            set driver [net_driver [$block findNet [get_full_name [get_nets -of_objects $register]]]]
+            if {$driver ne "NULL" && [[$driver getInst] getName] ne $name} {
+                dict lappend leaves [[$driver getInst] getName] $register
+            }
+        }
+        dict for {leaf pins} $leaves {
+            set inst [$block findInst $leaf]
+            if {![regexp {^(BUF\w+_ASAP7_75t_)(L|R|SL)$} [[$inst getMaster] getName] -> base flavour]} {
+                continue
+            }
+            set gap [expr {$target - [mean_arrival $pins ss clk]}]
+            set fast_gap [expr {$fast_target - [mean_arrival $pins ff clk]}]
+            set probe [list [lindex $pins 0]]
+            set arrival [mean_arrival $probe ss clk]
+            set fast_arrival [mean_arrival $probe ff clk]
+            set kept [[$inst getMaster] getName]
+            set best_master $kept
+            set best [expr {max(abs($gap), abs($fast_gap))}]
+            lappend leaf_before $best
+            set touch [$inst isDoNotTouch]
+            $inst setDoNotTouch 0
+            foreach other {L R SL} {
+                if {$other eq $flavour} {
+                    continue
+                }
+                $inst swapMaster [[ord::get_db] findMaster $base$other]
+                set moved [expr {[mean_arrival $probe ss clk] - $arrival}]
+                set fast_moved [expr {[mean_arrival $probe ff clk] - $fast_arrival}]
+                set miss [expr {max(abs($gap - $moved), abs($fast_gap - $fast_moved))}]
+                if {$miss < $best - 0.5} {
+                    set best_master $base$other
+                    set best $miss
+                }
+            }
+            $inst swapMaster [[ord::get_db] findMaster $best_master]
+            $inst setDoNotTouch $touch
+            lappend leaf_after $best
+            if {$best_master ne $kept} {
+                incr leaves_swapped
+            }
+        }
     }
     if {[llength $misses_before]} {
         puts [format "clock trim, %s: %d of %d branches took another flavour, worst miss %.1f ps before and %.1f ps after" \
             $stage $swapped [llength $misses_before] [tcl::mathfunc::max {*}$misses_before] [tcl::mathfunc::max {*}$misses_after]]
+    }
+    if {[llength $leaf_before]} {
+        puts [format "clock trim, %s: %d of %d leaf buffers took another flavour, worst miss %.1f ps before and %.1f ps after" \
+            $stage $leaves_swapped [llength $leaf_before] [tcl::mathfunc::max {*}$leaf_before] [tcl::mathfunc::max {*}$leaf_after]]
     }
 }

@@ -1,12 +1,22 @@
 source flow/setup.tcl
 source flow/lut_engine/corners.tcl
 source flow/lut_engine/bands.tcl
+source flow/lut_engine/clock_match.tcl
 
 set clock_tree_built 1
 open_stage detail_route
 read_spef $build/detail_route.spef
 
 set block [ord::get_db_block]
+
+# CLOCK TRIM ON THE ROUTES
+
+# The branches that face the tiles were trimmed on the global routes, and the
+# routed clock wires moved them by up to 8 ps. They are trimmed once more on
+# the extracted routes. Only cell flavours change, so no wire is routed again,
+# and the port budgets' reference register is found again afterwards.
+trim_clock_branches route_eco {}
+read_sdc $sdc_file
 
 # ECO ROUND
 
