@@ -137,16 +137,9 @@ if {[llength $lockup]} {
     set_false_path -hold -from $lockup -to [get_clocks apb_clk]
 }
 
-# SCAN DATA WITH SCAN_EN FREE
+# SCAN DATA WITHIN ONE CLOCK
 
-# Scan flops and the tiles take their scan inputs only while scan_en is high,
-# and then both trees carry scan_clk. Where scan_en is left free, as in the
-# flow, a scan input's setup within clk or within apb_clk is false; its hold
-# stays timed, as it is for shifting. The sign-off modes hold scan_en by case
-# analysis and set scan_enable_held, and there the case leaves these paths
-# out itself. The lockup hand-off from clk to apb_clk keeps its bound above.
-set scan_data [concat [get_pins -quiet */SI] [get_pins -quiet g_tile*/scan_in*]]
-if {![info exists scan_enable_held] && [llength $scan_data]} {
-    set_false_path -setup -from [get_clocks clk] -through $scan_data -to [get_clocks clk]
-    set_false_path -setup -from [get_clocks apb_clk] -through $scan_data -to [get_clocks apb_clk]
-}
+# A scan flop's setup check on SI has no condition on SE, so the sign-off
+# modes time a scan input's setup within clk even with scan_en held at 0. The
+# flow times it too: one such input, at the end of the drain capture enable's
+# buffer tree, missed setup by 2.5 ps at sign-off while the flow left it out.
