@@ -6,6 +6,7 @@ FLAT_TOP := build/lut_engine
 FLAT_TILE := build/lut_tile
 FLAT_CORNERS := SS FF
 FLAT_MODE_SDC := constraints/lut_engine_func.sdc
+FLAT_TILE_SDC := constraints/lut_tile.sdc
 FLAT_CASE := late_tile_clock
 
 # Until the top is routed, its global routes stand in with estimated
@@ -50,8 +51,8 @@ define flat_corner
 	@mkdir -p $(@D)
 	rm -f $@
 	FLAT_STEP=time CORNER=$(1) TOP_STAGE=$(FLAT_STAGE) TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
-	TILE_NETLIST=$(FLAT_TILE)/detail_route.v TILE_SPEF=$(FLAT_TILE)/detail_route.spef \
-	MODE_SDC=$(FLAT_MODE_SDC) CASE_SDC=$(2) \
+	TILE_NETLIST=$(FLAT_TILE)/route_eco.v TILE_SPEF=$(FLAT_TILE)/route_eco.spef \
+	MODE_SDC=$(FLAT_MODE_SDC) TILE_SDC=$(FLAT_TILE_SDC) CASE_SDC=$(2) \
 	$(call run_layout,scripts/flat_timing.tcl,$(@D)/flat_timing.log)
 endef
 
@@ -98,4 +99,37 @@ test_flat_outside:
 	@test "$$(grep -cE '^(SS|FF) +top side of a crossing, beside .* FAIL' $(FLAT_DIR)/outside_case/summary.txt)" = 2 \
 		&& echo "test_flat_outside: 1 passed, 0 failed" || { echo "test_flat_outside: 0 passed, 1 failed"; exit 1; }
 
-.PHONY: flat_timing test_flat_timing test_flat_outside
+# The worst margin of the pins beside the tile is made negative in a copy of
+# the figures, with the check's other counts cleared, and the verdict must
+# fail on that item at both corners. A tile constraint file whose broadcast
+# delay is given through a variable must then leave exactly that line unread,
+# and the verdict must fail every group on it.
+FLAT_BOUND_CASE := $(FLAT_DIR)/bound_case
+
+test_flat_bound: LEVEL = lut_engine
+test_flat_bound: THREADS = 1
+test_flat_bound: BUILD_DIR = $(FLAT_BOUND_CASE)/unread/delays
+test_flat_bound:
+	@rm -rf $(FLAT_BOUND_CASE) && mkdir -p $(FLAT_BOUND_CASE)/unread/delays
+	@FLAT_STEP=delays TILE_SDC=tests/cases/flat_bound_unread.sdc \
+	$(call run_layout,scripts/flat_timing.tcl,$(BUILD_DIR)/flat_timing.log)
+	@unread=$$(sed -n 's/^bound_sdc_unread\t//p' $(BUILD_DIR)/figures.tsv); \
+	for corner in $(FLAT_CORNERS); do \
+		mkdir -p $(FLAT_BOUND_CASE)/margin/$$corner $(FLAT_BOUND_CASE)/unread/$$corner; \
+		sed -E -e 's/^(bound_beside_worst\t)[-0-9.]+/\1-1.00/' \
+			-e 's/^(bound_(beside_breaking|beside_unchecked|sdc_unread|ungrouped)\t).*/\10/' \
+			$(FLAT_DIR)/$$corner/figures.tsv > $(FLAT_BOUND_CASE)/margin/$$corner/figures.tsv || exit 1; \
+		sed -E "s/^(bound_sdc_unread\t).*/\1$$unread/" \
+			$(FLAT_DIR)/$$corner/figures.tsv > $(FLAT_BOUND_CASE)/unread/$$corner/figures.tsv || exit 1; \
+	done
+	@python3 scripts/flat_timing.py $(FLAT_BOUND_CASE)/margin > $(FLAT_BOUND_CASE)/margin/summary.txt || true
+	@python3 scripts/flat_timing.py $(FLAT_BOUND_CASE)/unread > $(FLAT_BOUND_CASE)/unread/summary.txt || true
+	@passed=0; failed=0; \
+	if [ "$$(grep -cE '^(SS|FF) +port bound, beside +-1\.0 ps .* FAIL' $(FLAT_BOUND_CASE)/margin/summary.txt)" = 2 ]; then \
+		passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "a negative margin beside the tile passes"; fi; \
+	if [ "$$(sed -n 's/^bound_sdc_unread\t//p' $(BUILD_DIR)/figures.tsv)" = 1 ] && \
+	   [ "$$(grep -cE '^(SS|FF) +port bound, .* FAIL .* 1 tile constraint lines unread' $(FLAT_BOUND_CASE)/unread/summary.txt)" = 6 ]; then \
+		passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "an unread tile constraint line passes"; fi; \
+	echo "test_flat_bound: $$passed passed, $$failed failed"; test $$failed = 0
+
+.PHONY: flat_timing test_flat_timing test_flat_outside test_flat_bound

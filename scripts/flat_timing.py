@@ -14,6 +14,7 @@ HIERARCHY_SKEW_PS = 120.0
 BOUNDARY_SKEW_PS = 20.0
 HOLD_BUFFERS_PER_BIT = 2
 OUTSIDE_MIN_PS = {"SS": {"beside": 36.0, "broadcast": 62.0}, "FF": {"beside": 35.0, "broadcast": 55.0}}
+BOUND_GROUPS = ("beside", "broadcast", "outputs")
 ANNOTATED_SHARE = 0.999
 ROUTED_STAGE = "route_eco"
 CASE_TOLERANCE_PS = 3.0
@@ -26,7 +27,10 @@ capture arrival less the launch arrival, largest in size. Spread (shown
 beside it): latest less earliest arrival among the group's registers. A tile's
 group holds its own registers and pairs; the hierarchy holds them all.
 Boundary skew: the same difference for every pair of registers joined by a
-path through a tile pin other than clk and the scan pins."""
+path through a tile pin other than clk and the scan pins. Port bound margin:
+the bound that the top side, skew, top clock path and port register offset
+(and for outputs the capture hold time) put on a tile pin's minimum delay,
+less that delay in the tile's constraints, for the worst pair of each pin."""
 
 
 def read_figures(path):
@@ -138,6 +142,23 @@ def judge_corner(verdict, corner, figures):
                  f"{figures.get('boundary_hold_buffers', '-')} on {figures.get('boundary_pins', '-')} pins, "
                  f"{figures.get('boundary_bits_over_one_buffer', '-')} pins with more than one")
 
+    # Tile port bounds
+    unread = number(figures, "bound_sdc_unread")
+    ungrouped = number(figures, "bound_ungrouped")
+    for group in BOUND_GROUPS:
+        entry = figures.get(f"bound_{group}_worst", "").split()
+        margin = number({"value": entry[0] if entry else ""}, "value")
+        pins = number(figures, f"bound_{group}_pins")
+        breaking = number(figures, f"bound_{group}_breaking")
+        unchecked = number(figures, f"bound_{group}_unchecked")
+        note = f"{pins:.0f} pins, {breaking:.0f} over, worst at {entry[1] if len(entry) > 1 else '-'}"
+        if not (unchecked == 0 and unread == 0 and ungrouped == 0):
+            note += (f", {unchecked:.0f} pins unchecked, {unread:.0f} tile constraint lines unread, "
+                     f"{ungrouped:.0f} pins in no group")
+        verdict.item(corner, f"port bound, {group}", f"{margin:.1f} ps", "margin >= 0 ps",
+                     pins > 0 and breaking == 0 and margin >= 0 and unchecked == 0 and unread == 0 and ungrouped == 0,
+                     note)
+
 
 def print_tiles(corner, figures):
     print(f"{corner}: clk arrival, skew and hold within clk by tile (ps); boundary skew is capture less launch,")
@@ -177,7 +198,7 @@ def judge(folder):
         figures = next(iter(runs.values()))
         print(f"lut_engine flat: top {figures['top_netlist']} with {figures['top_spef']},")
         print(f"{TILES} x lut_tile {figures['tile_netlist']} with {figures['tile_spef']},")
-        print(f"mode {figures['mode_sdc']}, case {figures['case_sdc']}")
+        print(f"mode {figures['mode_sdc']}, case {figures['case_sdc']}, tile constraints {figures.get('tile_sdc', '-')}")
         print()
         print(DEFINITIONS)
         print()

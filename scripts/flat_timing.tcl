@@ -16,6 +16,37 @@ if {$::env(FLAT_STEP) eq "estimate"} {
     exit
 }
 
+# TILE PORT DELAYS
+
+# The tile's own minimum delay on each port pattern. A line that sets a
+# minimum delay in any other form is kept as unread, and the verdict fails on
+# it, so that no pin is checked against a delay it does not have.
+set tile_sdc $::env(TILE_SDC)
+set port_delays {}
+set unread {}
+set channel [open $tile_sdc]
+set text [string map [list "\\\n" " "] [read $channel]]
+close $channel
+foreach line [split $text \n] {
+    if {![regexp {^\s*set_(input|output)_delay\s} $line -> direction]} continue
+    if {[regexp {\s-max\s} $line] && ![regexp {\s-min\s} $line]} continue
+    if {[regexp {\s-min\s+(-?[\d.]+)\s+\[get_ports\s+(\{[^\}]*\}|[^\s\]]+)\]\s*$} $line -> value ports]} {
+        foreach pattern [string trim $ports "{}"] {
+            lappend port_delays [list $direction $pattern $value]
+        }
+    } else {
+        lappend unread [string trim $line]
+    }
+}
+
+# The bound test reads a constraint file alone and stops here.
+if {$::env(FLAT_STEP) eq "delays"} {
+    set figures [open $build/figures.tsv w]
+    puts $figures "tile_sdc\t$tile_sdc\nbound_sdc_unread\t[llength $unread]\nbound_sdc_delays\t[llength $port_delays]"
+    close $figures
+    exit
+}
+
 set_thread_count $::env(THREADS)
 set corner $::env(CORNER)
 foreach name {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF MODE_SDC} {
@@ -41,6 +72,7 @@ foreach name {TOP_NETLIST TOP_SPEF TILE_NETLIST TILE_SPEF MODE_SDC} {
 }
 set case_sdc [expr {[info exists ::env(CASE_SDC)] ? $::env(CASE_SDC) : ""}]
 figure case_sdc [expr {$case_sdc eq "" ? "none" : $case_sdc}]
+figure tile_sdc $tile_sdc
 
 # ONE CORNER
 
@@ -297,6 +329,9 @@ set histogram [dict create]
 set outside_delays {}
 set rows {}
 set boundary [dict create]
+set crossings [dict create]
+set capture_ends [dict create]
+set top_sides [dict create]
 foreach pin $crossing {
     set pin_name [get_full_name $pin]
     set launches {}
@@ -313,6 +348,7 @@ foreach pin $crossing {
         set instance [string range $name 0 [string last / $name]-1]
         if {[dict exists $arrivals $instance]} {
             lappend captures $instance
+            dict set capture_ends $instance $name
         }
     }
     if {![llength $launches] || ![llength $captures]} {
@@ -321,6 +357,7 @@ foreach pin $crossing {
 
     # Skews by tile and direction, in for the tile's inputs and out for drn_*
     set direction [expr {[get_property $pin direction] eq "input" ? "in" : "out"}]
+    dict set crossings $pin_name [list $pin $direction $launches $captures]
     foreach launch $launches {
         foreach capture $captures {
             incr boundary_pairs
@@ -366,6 +403,7 @@ foreach pin $crossing {
             if {[string is double -strict $data] && [string is double -strict $clock]} {
                 set side [expr {[regexp {^(tbl_|idx_(valid|swap|slot|plane|first|last))} [get_property $pin name]] ? "broadcast" : "beside"}]
                 lappend outside_delays [list [expr {$data - $clock}] $pin_name $clock $side]
+                dict set top_sides $pin_name [expr {$data - $clock}]
             }
         }
     }
@@ -461,6 +499,280 @@ foreach tile $tiles {
         -to $cells -path_group clk -group_path_count 1]
     figure inside_hold_[group_of $path/] [format %.2f [get_property [lindex $ends 0] slack]]
 }
+
+# TILE PORT BOUNDS
+
+# The tile's minimum port delays hold only while each stays within the bound
+# that the top's side of its crossing allows. For every register pair across
+# a tile pin, with Q the top's side, s the skew, p the top's part of the
+# tile's clock path after it parts from the top register's, o the port
+# register's offset from the tile's reference register, h the hold time of
+# the top's capturing register and c the credit below:
+#   input   d <= Q - 0.95 s - 0.1 p + 0.95 o
+#   output  d <= -h - 1.05 s - 1.05 o - 0.1 p - c
+
+# The tile's own view gives an output path up to 5.3 ps of reconvergence
+# credit on the tree that its register shares with the reference register
+# (drn_data[22] at FF). Flat timing has no such view, so the credit is taken
+# at that figure.
+set output_credit 5.3
+
+proc clock_midpoint {name} {
+    set object [expr {[string first / $name] < 0 ? [get_ports $name] : [get_pins $name]}]
+    with_output_to_variable text {report_arrival -digits 3 $object}
+    if {![regexp {\(clk \^\) r (\S+):(\S+) f (\S+):(\S+)} $text -> rise_early rise_late fall_early fall_late]} {
+        return ""
+    }
+    foreach {early late} [list $rise_early $rise_late $fall_early $fall_late] {
+        if {[string is double -strict $early] && [string is double -strict $late]} {
+            return [expr {($early + $late) / 2}]
+        }
+    }
+    return ""
+}
+
+# Drivers on the clock path of a pin back to the clk port, nearest first, or
+# nothing where the walk is lost. A clock mux or gate has more than one input,
+# and the walk takes the one in clk's network.
+set driver_chains [dict create]
+proc clock_drivers {pin} {
+    global driver_chains
+    set visited {}
+    while 1 {
+        set net [get_nets -quiet -of_objects $pin]
+        set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+        if {[llength $driver] != 1} {
+            set port [get_ports -quiet -of_objects $net]
+            if {[llength $driver] || [llength $port] != 1 || [get_full_name $port] ne "clk"} {
+                return ""
+            }
+            set rest clk
+            break
+        }
+        set name [get_full_name $driver]
+        if {[dict exists $driver_chains $name]} {
+            set rest [dict get $driver_chains $name]
+            break
+        }
+        lappend visited $name
+        set inputs {}
+        foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+            if {"clk" in [lmap clock [get_property $input clocks] {get_name $clock}]} {
+                lappend inputs $input
+            }
+        }
+        if {[llength $inputs] != 1} {
+            return ""
+        }
+        set pin [lindex $inputs 0]
+    }
+    foreach name [lreverse $visited] {
+        set rest [linsert $rest 0 $name]
+        dict set driver_chains $name $rest
+    }
+    return $rest
+}
+
+# The tile alone picks the register nearest its own mean arrival, so each
+# tile's reference is taken from that tile's registers only, not from the
+# flat mean.
+set means [dict create]
+dict for {group values} $by_group {
+    dict set means $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+set nearest [dict create]
+dict for {instance arrival} $arrivals {
+    set tile [group_of $instance]
+    if {$tile eq "top"} continue
+    set gap [expr {abs($arrival - [dict get $means $tile])}]
+    if {![dict exists $nearest $tile]} {
+        dict set nearest $tile [list $gap $instance]
+        continue
+    }
+    lassign [dict get $nearest $tile] least name
+    if {$gap < $least || ($gap == $least && [string compare $instance $name] < 0)} {
+        dict set nearest $tile [list $gap $instance]
+    }
+}
+set references [dict create]
+dict for {tile entry} $nearest {
+    dict set references $tile [dict get $arrivals [lindex $entry 1]]
+    figure bound_reference_$tile [lindex $entry 1]
+}
+
+# Hold time of every top register that captures a tile output, the larger of
+# its rising and falling data
+set outputs {}
+set output_ends {}
+dict for {name crossing} $crossings {
+    lassign $crossing pin direction launches captures
+    if {$direction eq "out"} {
+        lappend outputs $pin
+        foreach capture $captures {
+            lappend output_ends [dict get $capture_ends $capture]
+        }
+    }
+}
+set output_ends [get_pins [lsort -unique $output_ends]]
+set hold_times [dict create]
+foreach edge {rise fall} {
+    foreach end [find_timing_paths -path_delay min -from $core -through $outputs -${edge}_to $output_ends \
+            -endpoint_path_count 1 -group_path_count 1000000] {
+        set name [get_full_name [get_property $end endpoint]]
+        set instance [string range $name 0 [string last / $name]-1]
+        set hold [sta::time_sta_ui [$end margin]]
+        if {![dict exists $hold_times $instance] || $hold > [dict get $hold_times $instance]} {
+            dict set hold_times $instance $hold
+        }
+    }
+}
+
+# Top part of the tile's clock path, by top register and tile
+set splits [dict create]
+proc split_delay {register tile_pin} {
+    global splits
+    if {![dict exists $splits $register,$tile_pin]} {
+        set clock_pin [get_pins -quiet $register/CLK]
+        set top_chain [expr {[llength $clock_pin] == 1 ? [clock_drivers $clock_pin] : ""}]
+        set tile_chain [clock_drivers [get_pins $tile_pin]]
+        set delay ""
+        if {[llength $top_chain] && [llength $tile_chain]} {
+            foreach driver $tile_chain {
+                if {$driver in $top_chain} {
+                    set shared [clock_midpoint $driver]
+                    set own [clock_midpoint $tile_pin]
+                    if {$shared ne "" && $own ne ""} {
+                        set delay [expr {$own - $shared}]
+                    }
+                    break
+                }
+            }
+        }
+        dict set splits $register,$tile_pin $delay
+    }
+    return [dict get $splits $register,$tile_pin]
+}
+
+set bound_rows {}
+set unchecked {}
+set ungrouped 0
+dict for {name crossing} $crossings {
+    lassign $crossing pin direction launches captures
+    set port [get_property $pin name]
+    set tile_path [string range $name 0 [string last / $name]-1]
+    set tile [group_of $name]
+    if {$direction eq "out"} {
+        set group outputs
+    } elseif {[regexp {^(tbl_|idx_(valid|swap|slot|plane|first|last))} $port]} {
+        set group broadcast
+    } elseif {[regexp {^(idx_data|rst_n|drn_pop)} $port]} {
+        set group beside
+    } else {
+        incr ungrouped
+        continue
+    }
+
+    set delay ""
+    set port_direction [expr {$direction eq "in" ? "input" : "output"}]
+    foreach entry $port_delays {
+        lassign $entry side pattern value
+        if {$side eq $port_direction && [string match $pattern $port]} {
+            set delay $value
+        }
+    }
+    if {$delay eq ""} {
+        lappend unchecked "$group $name no minimum delay in $tile_sdc"
+        continue
+    }
+
+    set worst {}
+    set missing {}
+    foreach launch $launches {
+        foreach capture $captures {
+            set skew [expr {[dict get $arrivals $capture] - [dict get $arrivals $launch]}]
+            if {$direction eq "in"} {
+                set register $launch
+                set offset [expr {[dict get $arrivals $capture] - [dict get $references $tile]}]
+            } else {
+                set register $capture
+                set offset [expr {[dict get $arrivals $launch] - [dict get $references $tile]}]
+            }
+            set split [split_delay $register $tile_path/clk]
+            if {$split eq ""} {
+                lappend missing "clock path of $register"
+                continue
+            }
+            if {$direction eq "in"} {
+                if {![dict exists $top_sides $name]} {
+                    lappend missing "top side"
+                    continue
+                }
+                set top_side [dict get $top_sides $name]
+                set hold -
+                set bound [expr {$top_side - 0.95 * $skew - 0.1 * $split + 0.95 * $offset}]
+            } else {
+                if {![dict exists $hold_times $capture]} {
+                    lappend missing "hold time of $capture"
+                    continue
+                }
+                set top_side -
+                set hold [dict get $hold_times $capture]
+                set bound [expr {-$hold - 1.05 * $skew - 1.05 * $offset - 0.1 * $split - $output_credit}]
+            }
+            set margin [expr {$bound - $delay}]
+            if {$worst eq "" || $margin < [lindex $worst 0]} {
+                set worst [list $margin $name $group $top_side $skew $split $offset $hold $delay $bound $launch $capture]
+            }
+        }
+    }
+    if {[llength $missing] || $worst eq ""} {
+        lappend unchecked "$group $name [expr {[llength $missing] ? [lindex $missing 0] : {no register pair}}]"
+        continue
+    }
+    lappend bound_rows $worst
+}
+
+set bound_rows [lsort -real -index 0 $bound_rows]
+figure bound_sdc_unread [llength $unread]
+figure bound_ungrouped $ungrouped
+foreach group {beside broadcast outputs} {
+    set group_rows [lsearch -all -inline -index 2 $bound_rows $group]
+    set breaking 0
+    foreach row $group_rows {
+        if {[lindex $row 0] < 0} {
+            incr breaking
+        }
+    }
+    figure bound_${group}_pins [llength $group_rows]
+    figure bound_${group}_breaking $breaking
+    figure bound_${group}_unchecked [llength [lsearch -all $unchecked "$group *"]]
+    if {[llength $group_rows]} {
+        lassign [lindex $group_rows 0] margin name
+        figure bound_${group}_worst [format "%.2f %s" $margin $name]
+    }
+}
+
+set worst_rows [lrange $bound_rows 0 19]
+foreach group {beside broadcast outputs} {
+    set row [lsearch -inline -index 2 $bound_rows $group]
+    if {$row ne "" && $row ni $worst_rows} {
+        lappend worst_rows $row
+    }
+}
+set text [format "%8s %8s %8s %8s %8s %8s %8s %8s  %s\n" margin Q s p o h d bound pin]
+foreach row $worst_rows {
+    lassign $row margin name group top_side skew split offset hold delay bound launch capture
+    if {$top_side ne "-"} {
+        set top_side [format %.2f $top_side]
+    }
+    if {$hold ne "-"} {
+        set hold [format %.2f $hold]
+    }
+    append text [format "%8.2f %8s %8.2f %8.2f %8.2f %8s %8.2f %8.2f  %s (%s, %s -> %s)\n" $margin $top_side \
+        $skew $split $offset $hold $delay $bound $name $group $launch $capture]
+}
+detail "tile pins nearest their port bound, and the worst of each group (ps, margin is the bound less the tile's minimum delay d)" $text
+detail "tile pins not checked against their port bound" [join [concat $unread [lrange $unchecked 0 99]] \n]
 
 # PORT BUDGET REFERENCE
 
