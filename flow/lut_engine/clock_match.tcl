@@ -131,9 +131,8 @@ proc broadcast_target {targets} {
 
 # A branch that faces the tile's port registers aims at their mean arrival,
 # which the tile's views give as an offset from the middle of its tree for
-# each group of ports. The index registers stand some 4 ps before that
-# middle, so index slices matched to the middle left boundary pairs up to
-# 20.4 ps apart. Without the tile's views there is no offset.
+# each group of ports, at most 2.5 ps at either corner. Without the tile's
+# views there is no offset.
 proc port_clock_offset {name scene} {
     set variable [expr {$scene eq "ss" ? "TILE_PORT_CLOCK" : "TILE_PORT_CLOCK_FAST"}]
     if {![regexp {^clock_group_(north_index_slice|north_broadcast|south_drain_capture)_} $name -> kind]} {
