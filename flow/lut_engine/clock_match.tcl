@@ -393,6 +393,61 @@ proc match_clock_branches {stage estimate before after} {
     }
 }
 
+# TRUNK TRIM
+
+# The broadcast registers face all eight tiles, whose clock pins stood up to
+# 11.5 ps apart at SS, the west half later than the east. The trunk's cells,
+# from the halves down to the taps, take the threshold flavour that narrows
+# the spread of the tile pins' arrivals at the worse corner. A column's own
+# branches hang from its tap and move with its tile.
+proc tile_pin_spread {pins} {
+    set worst 0.0
+    foreach scene {ss ff} {
+        set arrivals [lmap pin $pins {mean_arrival [list $pin] $scene clk}]
+        set worst [expr {max($worst, [tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals])}]
+    }
+    return $worst
+}
+
+proc trim_trunk {stage tiles} {
+    set block [ord::get_db_block]
+    set pins [lmap tile $tiles {get_pins [$tile getName]/clk}]
+    set before [tile_pin_spread $pins]
+    set best $before
+    set swapped 0
+    set cells [lsort -dictionary [lmap inst [$block getInsts] {
+        expr {[regexp {^clock_trunk_\d+_\d+$} [$inst getName]] ? [$inst getName] : [continue]}
+    }]]
+    foreach name $cells {
+        set inst [$block findInst $name]
+        if {![regexp {^(BUF\w+_ASAP7_75t_)(L|R|SL)$} [[$inst getMaster] getName] -> base flavour]} {
+            continue
+        }
+        set kept $base$flavour
+        set best_master $kept
+        set touch [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        foreach other {L R SL} {
+            if {$other eq $flavour} {
+                continue
+            }
+            $inst swapMaster [[ord::get_db] findMaster $base$other]
+            set spread [tile_pin_spread $pins]
+            if {$spread < $best - 0.5} {
+                set best_master $base$other
+                set best $spread
+            }
+        }
+        $inst swapMaster [[ord::get_db] findMaster $best_master]
+        $inst setDoNotTouch $touch
+        if {$best_master ne $kept} {
+            incr swapped
+        }
+    }
+    puts [format "clock trim, %s: %d of %d trunk cells took another flavour, tile pins %.1f ps apart before and %.1f ps after" \
+        $stage $swapped [llength $cells] $before $best]
+}
+
 # FINE TRIM
 
 # Whole delay cells leave a branch up to half a cell, about 10 ps, from its
@@ -407,6 +462,7 @@ proc trim_clock_branches {stage estimate} {
     global clock_trim_cells
     uplevel #0 $estimate
     lassign [tile_columns] tiles edges
+    trim_trunk $stage $tiles
     set targets [tile_targets $tiles]
     set fast_targets [tile_targets $tiles ff]
     set misses_before {}
