@@ -51,7 +51,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - The 60 and 120 ps skew budgets fall on register-to-register crossings at the tile edge. At FF an LVT scan flop leaves about 6.5 ps of hold margin, so 60 ps of skew costs about five hold buffers on each index bit.
      - medium
      - The top's tree is balanced to the latency of the tile port registers, and each boundary pair is within 20 ps at SS and FF.
-     - ``make flat_timing`` on the routed top and tiles of the release run 50 (runs/tile_port_hold.rst): hold on the tile pin nets is met (+36.6 ps at FF, +103.5 ps at SS), skew across the hierarchy is 42.5 ps at SS, and boundary skew is 15.0 ps at FF and −20.4 ps at SS, one of 3,504 pairs 0.4 ps past 20 ps (open). With the tile's minimum port delays derived from the top's side of each crossing, tile pin nets carry at most 3 hold buffers (40 nets) against the budget of two that the plan now derives with the derates (rows T1 to T6), 5,376 in all against 6,578 on run 41 (open).
+     - ``make flat_timing`` on the routed top and tiles (runs/flat_closure.rst, run 54): hold on the tile pin nets is met (+35.7 ps at FF, +101.6 ps at SS), skew across the hierarchy is 41.9 ps at SS, and boundary skew is −10.4 ps at SS and 14.7 ps at FF on all 3,504 pairs. Tile pin nets carry at most two hold buffers, the budget that the plan derives with the derates (rows T1 to T6), 5,336 in all against 6,578 on run 41. Run 50 had one pair at −20.4 ps and three buffers on 40 nets.
    * - R9
      - The accumulator's slot read, 24-bit add and write is a second one-cycle path left out of the budget, about 695 ps in LVT at SS with a full 8:1 read select. The budget line also let a 744 ps path pass.
      - medium
@@ -90,8 +90,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T1
      - The top is held only to its side Q of each crossing, but the tile's bound also rests on p and o and on the corner. A broadcast pin at SS with p = 180 ps and Q at its 55 ps budget bounds d at 14.7 ps against 23. A group beside the tile fed from the trunk root (p = 90 ps) bounds it at 3.7 ps against 12, and a rebuilt tile tree with o = −10 ps at 6.2 ps.
      - medium
-     - Q budgets by corner (SS: 36 and 62 ps). Not fixed: flat timing does not yet check the whole inequality for each pin with its own p and o.
-     - ``make flat_timing`` checks Q at SS and FF, and hold on every tile pin net flat. The per-pin check of the bound is open.
+     - Q budgets by corner (SS: 36 and 62 ps), and flat timing checks the whole inequality for every tile pin with its own Q, s, p, o and h. The output credit c is the tile view's 5.3 ps, since flat timing cannot see it.
+     - ``make flat_timing`` on run 54 (runs/flat_closure.rst): every one of the 3,504 pins keeps its bound at SS and FF, the least margin 19.1 ps (outputs, FF). ``make test_flat_bound`` fails the verdict on a negative margin and on an unread constraint line.
    * - T2
      - The bounds assume that the tile's view gives no reconvergence credit between the reference register and a port register. It gives none to inputs, but an output path gets up to 5.3 ps at FF (``drn_data[22]``), so −29 ps was optimistic.
      - medium

@@ -4,8 +4,8 @@ Integration notes
 The engine is handed to the NPU as one hardened block, ``lut_engine``, with
 its eight ``lut_tile`` instances inside. ``make handoff`` builds both levels
 from a clean checkout and gathers what the chip needs in ``build/handoff``.
-Figures below come from run 50, the release run (runs/release.rst), unless
-another run is named.
+Figures below come from run 55, the run of release 1.1 (runs/release.rst),
+unless another run is named.
 
 Hand-off files
 --------------
@@ -52,8 +52,8 @@ is even and VSS where it is odd, each a 20 um square pad that feeds the M9
 straps it crosses. ``lut_engine_bumps.toml`` lists those feed points, which
 sign-off used.
 
-At the virus run's power of 222.9 mW (TT, sign-off), the static drop is
-1.37% on VDD and 1.39% on VSS within the top, and 1.64% at worst for a tile
+At the virus run's power of 222.3 mW (TT, sign-off), the static drop is
+1.42% on VDD and 1.36% on VSS within the top, and 1.64% at worst for a tile
 instance at 1.25 times that power, the tile's own drop included (tile 2,
 VSS, ``make ir_maps``, runs/ir_maps.rst). The chip's share of the 3% budget starts at the
 bumps, so a bump array other than the one above needs a new drop run.
@@ -85,15 +85,17 @@ For timing across the block's edge and inside it, read ``lut_engine.v`` and
 ``lut_tile.v`` together, with ``lut_tile.spef`` for each tile instance and
 ``lut_engine.spef`` for the top, as ``make flat_timing`` does. Flat, setup
 holds by 10.8 ps at SS and hold by 7.5 ps at FF, the paths across the tile
-pins hold by 36.6 ps at FF, and the skew across the hierarchy is 42.5 ps at
-SS. The boundary clock skew is 15.0 ps at FF and 20.4 ps at SS, where one of
-3,504 register pairs stands 0.4 ps past the plan's 20 ps.
+pins hold by 35.7 ps at FF, and the skew across the hierarchy is 41.9 ps at
+SS. The boundary clock skew is 10.4 ps at SS and 14.7 ps at FF against the
+plan's 20 ps, and no tile pin net carries more than two hold buffers.
 
 The tile's own timing views count on the top's side of each crossing that
 the plan derives (doc/plan.rst, tile port budgets): at least 35 ps at FF
 from a register's clock pin to the driver of an index, reset or pop pin, and
 55 ps to a table bus or sideband pin. A chip that reuses the tile elsewhere
-must keep those, or time the crossing flat.
+must keep those, or time the crossing flat. ``make flat_timing`` checks the
+tile's whole bound for every pin, with the clock paths' parting point and the
+port registers' offsets, and every pin keeps at least 19.1 ps.
 
 Scan
 ----
@@ -150,10 +152,8 @@ Not run or estimated
 Open items
 ----------
 
-The block passes sign-off at both levels. Flat timing still misses two
-targets of the plan (``signoff/pending``, runs/tile_port_hold.rst): one of
-3,504 boundary register pairs stands at 20.4 ps against 20 ps at SS, and 40
-tile pin nets carry three hold buffers against two. The paths across the
-tile pins hold by 36.6 ps at FF, so neither costs timing. The tile's own
-views rely on the top's side of each crossing, which flat timing checks
-through its shortest delay only (doc/design_review.rst, T1).
+The block passes sign-off at both levels and every own check, with nothing
+pending. The top's placement gate with ideal clocks was missed at two other
+placement seeds on the release 1.0 flow and not tried on this one
+(runs/top_seeds.rst), and the tile's drop peak at its index input buffers
+was left without a strap (runs/ir_maps.rst). Neither fails a check.

@@ -306,12 +306,14 @@ Clock tree
 - ``apb_clk`` has a small tree at the west end of the north band, behind its own ``clk_mux``.
 - Each ``clk_mux`` is an inverter and an AND-OR kit cell, so case analysis on ``test_mode`` stops the unselected clock. A mux left to synthesis became an OA222 whose consensus term passed ``scan_clk`` in function mode.
 - The trunk is our own: from the core mux at the centre of the north band, equal halving branches run along the band to one tap above each tile's clock pin, and each tap feeds a second tap in the south band below its tile. A tap drives its tile's pin directly.
-- The top's registers are grouped by tile column and band, and each clock gate is a branch of its own. A chain of delay cells in front of each branch matches its registers' mean arrival to the tile's port registers, which see the clock the middle of the tile view's shortest and longest clock tree paths after the pin. The matching is done on the placement and again on the global routes, to within half a delay cell (9 ps). A branch later than its tile is fed from higher up the trunk.
+- The top's registers are grouped by tile column and band, and each clock gate is a branch of its own. A chain of delay cells in front of each branch matches its registers' mean arrival to the tile's port registers, which see the clock the middle of the tile view's shortest and longest clock tree paths after the pin, plus the offset of the port group that the branch faces. The tile's views give that offset for the index, broadcast and drain groups at each corner. The matching is done on the placement and again on the global routes, to within half a delay cell (9 ps). A branch later than its tile is fed from higher up the trunk.
+- The chains of the branches that face the tiles are SLVT delay cells. They slow down from FF to SS by 1.69 times, close to the tile's tree (1.66), where LVT cells slow down by 1.83 times and left such a branch 9 ps early at FF once it met its tile at SS.
+- The trunk's cells first take the threshold flavour that brings the eight tile clock pins closest together at the worse of SS and FF, since the broadcast registers face every tile. The cell of each facing chain nearest its group and each leaf buffer below the group driver then take the flavour that brings their registers nearest the tile. This trim is done on the global routes and again on the extracted routes, where it moves no wire.
 - Registers on paths from or to the data ports form groups of their own, matched like the rest, so that they stay within the port skew of 35.5 ps.
 - The core reset synchronizer leads its tile by 25 ps, because its paths to the drain counters at the far side of the tile row are the top's longest. It also reaches ``res_valid`` through the port's reset gate, so its lead stays within the port skew of 35.5 ps.
 - In shift both trees carry ``scan_clk``. A chain of delay cells on the APB mux's ``scan_clk`` input matches the APB tree to the core tree there, so the functional paths between the two trees hold in shift without buffers that would break their bound in function.
 
-With the tree builder's own structure the routed registers spread over 110 to 190 ps and the boundary pairs differed by up to 132 ps (runs/top_signoff.rst). The structure above, with the broadcast registers in one group aimed at the middle of the tiles, and the branches that face the tiles matched at SS and FF together, brought the boundary pairs to within 18.8 ps at SS and 17.5 ps at FF on run 41 (runs/top_matching.rst). On the tile with its derived port budgets, the last delay cell of each branch facing the tiles also takes the threshold flavour that brings the branch nearest its tile. The release run 50 has 20.4 ps at SS on one of 3,504 pairs, 0.4 ps past the budget, and 15.0 ps at FF, with 42.5 ps of skew across the hierarchy (runs/tile_port_hold.rst). Matched at SS alone, the top's delay cells left those branches up to 7 ps earlier at FF, since the tile's tree, with its long wires, gains less from the fast corner.
+With the tree builder's own structure the routed registers spread over 110 to 190 ps and the boundary pairs differed by up to 132 ps (runs/top_signoff.rst). The structure above, with the broadcast registers in one group aimed at the middle of the tiles, and the branches that face the tiles matched at SS and FF together, brought the boundary pairs to within 18.8 ps at SS and 17.5 ps at FF on run 41 (runs/top_matching.rst). Run 50, with LVT chains and the trim of one cell a branch, had 20.4 ps at SS on one of 3,504 pairs and 15.0 ps at FF (runs/tile_port_hold.rst). With the port group offsets, SLVT chains and the leaf trim, run 53 had 19.8 ps at SS and 19.4 ps at FF, bounded by the broadcast registers against tiles whose clock pins stood 7.6 ps apart. With the trunk trim as well, run 54 has 10.4 ps at SS and 14.7 ps at FF, with 41.9 ps of skew across the hierarchy (runs/flat_closure.rst).
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
@@ -334,17 +336,17 @@ In its own timing the tile launches an input at the reference register's early a
 
 The derates on the unshared clock paths are counted once. The tile's view takes those on the tile's own tree, and the terms in p take the top's part. The view gives an input no reconvergence credit between the reference and the port register, but it gives an output up to c = 5.3 ps (``drn_data[22]``, tile view at FF).
 
-=========  ====================================  ================  =====  =========  ======
-crossing   tile pins                             top side          p      o          d
-=========  ====================================  ================  =====  =========  ======
-beside     ``idx_data``, ``rst_n``, ``drn_pop``  Q ≥ 35 ps (42.6)  3 ps   ≥ −3.5 ps  12 ps
-broadcast  ``tbl_*``, sideband                   Q ≥ 55 ps (65.8)  90 ps  ≥ −3.5 ps  23 ps
-outputs    ``drn_valid``, ``drn_data``           h ≤ 3 ps          3 ps   ≤ 4.3 ps   −35 ps
-=========  ====================================  ================  =====  =========  ======
+=========  ====================================  ================  =======  =========  ======
+crossing   tile pins                             top side          p        o          d
+=========  ====================================  ================  =======  =========  ======
+beside     ``idx_data``, ``rst_n``, ``drn_pop``  Q ≥ 35 ps (42.6)  3 ps     ≥ −3.5 ps  12 ps
+broadcast  ``tbl_*``, sideband                   Q ≥ 55 ps (65.8)  ≤ 90 ps  ≥ −3.5 ps  23 ps
+outputs    ``drn_valid``, ``drn_data``           h ≤ 3 ps          3 ps     ≤ 4.3 ps   −35 ps
+=========  ====================================  ================  =======  =========  ======
 
-The index slice, the reset copy and the pop register of a tile have their clock part from the tile's at the trunk tap above it, so p is the short wire to the tile's pin. The table builder and the sequencer feed all eight tiles, and their clock parts from the tiles' at the trunk root. At SS the top side doubles while s stays, so FF binds for inputs, and for outputs SS gives about the same bound (h ≤ 5 ps, o ≤ 2.3 ps). The scan inputs keep a minimum delay of 0. The chains pass from tile to tile between scan flops whose skew has no budget, and that hold is timed at the top in both modes. The Q budgets are the top's side of the contract, and ``make flat_timing`` holds the top to them. At SS, where the broadcast clock path to the tile is about 150 ps after it parts, the same bounds need Q ≥ 36 ps beside the tile and Q ≥ 62 ps for the broadcast pins.
+The index slice, the reset copy and the pop register of a tile have their clock part from the tile's at the trunk tap above it, so p is the short wire to the tile's pin. The table builder and the sequencer feed all eight tiles from tile 4's tap, so their clock parts from the outer tiles' at the trunk root (p about 90 ps) and from the inner tiles' lower down (25 ps for tile 5 at FF). ``make flat_timing`` checks the whole bound for every tile pin with its pair's own Q, s, p, o and h, and takes c from the tile's view. At SS the top side doubles while s stays, so FF binds for inputs, and for outputs SS gives about the same bound (h ≤ 5 ps, o ≤ 2.3 ps). The scan inputs keep a minimum delay of 0. The chains pass from tile to tile between scan flops whose skew has no budget, and that hold is timed at the top in both modes. The Q budgets are the top's side of the contract, and ``make flat_timing`` holds the top to them. At SS, where the broadcast clock path to the tile is about 150 ps after it parts, the same bounds need Q ≥ 36 ps beside the tile and Q ≥ 62 ps for the broadcast pins.
 
-The hold buffers follow from the same terms. In its own view a tile input needs 1.05·o, 5% of both tile clock paths (13 ps at FF on trees of about 130 ps), the 8 ps hold uncertainty, the register's hold time (up to 8 ps) and the tile's repair margin of 8 ps, less d and the port's input buffer (about 12 ps). For a pin beside the tile at o = 8.3 ps that is 22 ps, or two BUFx2 of about 12 ps at FF. An output needs 13 ps of derates, 16 ps of uncertainty and margin and 35 ps for d, less its own path of about 60 ps at FF (clock-to-output 36 ps, an inverter and the output buffer), so at most one buffer. The first plan's figure of about one buffer set the skew budget against the 6.5 ps of margin that an LVT flop leaves and left out the derates and the hold uncertainty. The budget is therefore two hold buffers on a tile pin net, and flat timing checks it.
+The hold buffers follow from the same terms. In its own view a tile input needs 1.05·o, 5% of both tile clock paths (13 ps at FF on trees of about 130 ps), the 8 ps hold uncertainty, the register's hold time (up to 8 ps) and the tile's repair margin of 8 ps, less d and the port's input buffer (about 12 ps). For a pin beside the tile at o = 8.3 ps that is 22 ps, or two BUFx2 of about 12 ps at FF. An output needs 13 ps of derates, 16 ps of uncertainty and margin and 35 ps for d, less its own path of about 60 ps at FF (clock-to-output 36 ps, an inverter and the output buffer), so at most one buffer. The first plan's figure of about one buffer set the skew budget against the 6.5 ps of margin that an LVT flop leaves and left out the derates and the hold uncertainty. The budget is therefore two hold buffers on a tile pin net, and flat timing checks it. Hold repair on the global routes strings BUFx2 of about 12 ps where the routes give more delay than it reads, so the tile's ECO on its extracted routes keeps the first two buffers of a longer chain, sized to BUFx4 of about 17 ps, and removes the rest, as long as the path keeps its 8 ps of margin at both corners.
 
 Verification
 ------------

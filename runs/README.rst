@@ -39,6 +39,13 @@ runs 47, 48           lut_engine   GDS, timing      +15.4    0        +5.9 FF   
 run 49                lut_engine   GDS, power, IR   n/a      n/a      n/a        0         n/a    n/a              ir_maps.rst
 run 50 (release)      lut_tile     GDS, sign-off    +16.3    0        +7.0 FF    0         0      5,212.0          release.rst
 run 50 (release)      lut_engine   GDS, sign-off    +19.6    0        +7.1 FF    0         0      5,737.9          release.rst
+run 51                lut_tile     GDS (flow)       +13.1    0        +7.5 FF    0         0      n/a              flat_closure.rst
+run 51                lut_engine   GDS, flat        +10.8    0        +7.5 FF    0         0      n/a              flat_closure.rst
+run 52                lut_engine   GDS, flat        −12.1    −12.1    +7.5 FF    0         0      n/a              flat_closure.rst
+run 53                lut_engine   GDS, flat        +10.8    0        +7.5 FF    0         0      n/a              flat_closure.rst
+run 54                lut_engine   GDS, timing      +24.6    0        +9.5 FF    0         0      n/a              flat_closure.rst
+run 55 (release)      lut_tile     GDS, sign-off    +16.3    0        +7.0 FF    0         0      5,211.9          release.rst
+run 55 (release)      lut_engine   GDS, sign-off    +24.6    0        +9.5 FF    0         0      5,718.5          release.rst
 ====================  ===========  ===============  =======  =======  =========  ========  =====  ===============  ======================
 
 "(est)" marks the synthesis tool's own estimate with ideal clocks and no

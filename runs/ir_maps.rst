@@ -16,7 +16,7 @@ tile's part is the same in every instance.
 .. image:: ir_maps.png
    :width: 640
 
-The picture is from run 50, the release run (``runs/ir_maps.png``, drawn by ``make
+The picture is from run 55, the release run (``runs/ir_maps.png``, drawn by ``make
 ir_maps``): the top's own cells and the eight instances for VDD, then for
 VSS, each panel with its worst point circled and the bump centres of its
 rail marked.
@@ -30,19 +30,23 @@ loads taken out, so it shows the drop before that hot-spot fix on today's
 design. Route 3 (runs/top_signoff.rst) had the same fault but was measured
 at the top only.
 
-=========  =======  =======  =======  =======
-instance   VDD, 49  VDD, 50  VSS, 49  VSS, 50
-=========  =======  =======  =======  =======
-tile 0     1.38     1.38     1.43     1.43
-tile 1     1.50     1.50     1.57     1.57
-tile 2     1.45     1.44     1.65     1.64
-tile 3     1.20     1.20     1.55     1.55
-tile 4     1.09     1.09     1.24     1.24
-tile 5     1.16     1.15     1.28     1.28
-tile 6     1.42     1.42     1.40     1.41
-tile 7     1.45     1.45     1.56     1.57
-top cells  1.83     1.37     1.79     1.39
-=========  =======  =======  =======  =======
+=========  =======  =======  =======  =======  =======  =======
+instance   VDD, 49  VDD, 50  VDD, 55  VSS, 49  VSS, 50  VSS, 55
+=========  =======  =======  =======  =======  =======  =======
+tile 0     1.38     1.38     1.38     1.43     1.43     1.43
+tile 1     1.50     1.50     1.50     1.57     1.57     1.56
+tile 2     1.45     1.44     1.44     1.65     1.64     1.64
+tile 3     1.20     1.20     1.20     1.55     1.55     1.55
+tile 4     1.09     1.09     1.09     1.24     1.24     1.24
+tile 5     1.16     1.15     1.15     1.28     1.28     1.28
+tile 6     1.42     1.42     1.42     1.40     1.41     1.40
+tile 7     1.45     1.45     1.45     1.56     1.57     1.56
+top cells  1.83     1.37     1.42     1.79     1.39     1.36
+=========  =======  =======  =======  =======  =======  =======
+
+Run 55 is release 1.1, whose top differs from run 50 in its clock cells'
+flavours and delay chains (runs/flat_closure.rst). Its top VDD peak is the
+core clock's input buffer at the west edge, 0.05 points above run 50's.
 
 The top's own row is sign-off's drop at the virus power, against the top's
 share of 1.8%. Run 49's VDD misses it at a pile of clock leaf buffers of tile
@@ -65,7 +69,8 @@ Hot spots left
 - The top's own peaks lie in the north band and follow the bump pattern:
   VDD peaks under the VSS bumps and the other way round. The worst VDD point
   is the core clock's input buffer at the west edge (2.8, 189.8) um, the
-  worst VSS point an index slice register of tile 4.
+  worst VSS point an index slice register of tile 4 on run 50 and a table
+  bus buffer at (198.3, 178.2) um on run 55.
 
 Every instance rail holds 3% with more than 1.3 points to spare, so no strap
 or via was added in this run. The tile's input-buffer cluster is the place

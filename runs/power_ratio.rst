@@ -223,17 +223,20 @@ whole sign-off run by the sustained power of a run of its own. At the top,
 each tile counts with the power of the tile's own run of the same workload:
 the sustained tile figure is a whole tile sign-off on the sustained workload
 (``signoff/lut_tile_sustained.toml``), because sign-off counts a hardened
-block's power only from a run of it that passed. Figures from run 50, the release run (runs/release.rst),
-at TT over each run's index stream:
+block's power only from a run of it that passed. Figures from run 55, the
+release 1.1 run (runs/release.rst), at TT over each run's index stream:
 
 =======================  ======  =========  =====
 power (mW)               virus   sustained  ratio
 =======================  ======  =========  =====
 tile (own run)           22.13   15.71      1.409
-eight tiles, in the top  177.06  125.66
-top's own cells          45.80   33.95
-engine (top report)      222.85  159.61     1.396
+eight tiles, in the top  177.07  125.67
+top's own cells          45.24   33.63
+engine (top report)      222.31  159.29     1.396
 =======================  ======  =========  =====
+
+Run 50 (release 1.0) gave 222.85 and 159.61 mW for the engine, the same
+ratio.
 
 The top's own cells draw more in the virus as well, since its index ingress
 and activation path carry the same toggling beats, so the engine's ratio

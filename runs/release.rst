@@ -1,6 +1,105 @@
 Release run
 ===========
 
+Run 55 is ``make signoff THREADS=8 RECORD=--record`` on a clean clone of
+commit 0d38b7e (release 1.1) with an empty ``build/``. It rebuilt both levels
+from RTL to GDS, ran sign-off on the tile, on the tile at the sustained
+workload and on the top, and then every own check, and every step passed.
+Both levels' filled layouts were identical to those of the runs they were
+tried on (the tile of runs 51 to 54, the top of run 54). The sign-off command
+then ran with ``--release`` on each level, and ``make handoff`` and ``make
+handoff_load`` on the same clone. The changes since release 1.0 are in
+runs/flat_closure.rst.
+
+Sign-off
+--------
+
+::
+
+    SIGNOFF PASS lut_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lut_tile_sustained: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lut_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+With ``--release`` (record judged against the figures run 55 wrote):
+
+::
+
+    SIGNOFF PASS lut_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lut_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+=====================================  ======================  ======================
+figure (sign-off)                      tile                    top
+=====================================  ======================  ======================
+setup, func SS                         +16.3 ps                +24.6 ps
+hold, func FF                          +7.0 ps                 +9.5 ps
+hold, shift FF (SS)                    +7.0 ps (+14.9)         +9.5 ps (+17.2)
+port skew, SS                          8.1 ps                  25.4 ps (35.5)
+clock skew                             13.2 ps                 62.5 ps
+power, virus (sustained)               22.13 mW (15.71)        222.31 mW (159.29)
+static drop VDD, VSS                   0.208%, 0.205%          1.418%, 1.360%
+cells placed, cell area                25,994, 5,211.9 um2     37,639, 5,718.5 um2
+wire length                            141,678 um              387,705 um
+DRC, router violations                 0, 0                    0, 0
+=====================================  ======================  ======================
+
+The top's port skew limit is 5% of the period (35.5 ps).
+
+Own checks
+----------
+
+::
+
+    power_ratio LEVEL=lut_tile    virus 22.133 mW, sustained 15.708 mW, ratio 1.409 (at least 1.3)
+    power_ratio LEVEL=lut_engine  virus 222.305 mW, sustained 159.292 mW, ratio 1.396 (at least 1.3)
+    ir_instances                  0 of 16 instance rails miss (worst 1.64%, tile 2, VSS)
+    ir_maps                       0 of 16 instance rails miss 3%
+    flat_timing                   FLAT TIMING PASS: 46 items
+    scan_shift LEVEL=lut_tile     scan_shift PASS: 8 of 8 chains pass
+    scan_shift LEVEL=lut_engine   scan_shift PASS: 8 of 8 chains pass
+    four_state_sim LEVEL=lut_tile     201 checks of drn_valid, 0 unknown
+    four_state_sim LEVEL=lut_engine   452 core and 70 APB checks, 0 unknown, 0 wrong
+    shift_hold LEVEL=lut_tile     verdict PASS (worst hold +15.0 ps SS, +7.5 ps FF)
+    shift_hold LEVEL=lut_engine   verdict PASS (worst hold +16.3 ps SS, +3.3 ps FF)
+    vt_share LEVEL=lut_tile       slvt_share_pct 4.77 against at most 28: PASS
+    vt_share LEVEL=lut_engine     slvt_share_pct 10.58 against at most 28: PASS
+    check_floorplan LEVEL=lut_tile    15 passed, 0 failed (utilization 63.5% against 62%)
+    check_floorplan LEVEL=lut_engine  14 passed, 0 failed (channels 5.13 um against 10 um)
+    signoff: every step passed
+
+Flat timing: setup +10.8 ps at SS, hold +7.5 ps at FF, hold across the tile
+pins +35.7 ps at FF, skew 11.7 ps within a tile and 41.9 ps across the
+hierarchy, boundary skew −10.4 ps at SS and 14.7 ps at FF, at most two hold
+buffers on a tile pin net, and every tile pin within its port bound (least
+margin 19.1 ps, outputs at FF). The top's shift hold with ``scan_en`` free
+(``make shift_hold``) fell from +8.1 to +3.3 ps at FF, at a drain collector
+scan input. Sign-off's shift mode, with ``scan_en`` held, gives +9.5 ps.
+
+Hand-off
+--------
+
+``make handoff`` on the same clone gathered both levels' GDS, LEF, Liberty
+at SS, TT and FF, routed netlist, SPEF, SDC of each mode and grid report,
+and the top's bump feed points and virus stimulus. ``make handoff_load`` then
+loaded them as the chip would:
+
+::
+
+    files_missing 0
+    unlinked_instances_SS 0
+    unannotated_drivers_with_loads_SS 0
+    worst_setup_SS 19.1 u_drain_collect.reserved[2]$_DFF_P_/D
+    worst_hold_FF 5.7 u_drain_collect.res_data[42]$_DFFE_PP_/D
+    gds_lut_engine_lut_tile_instances 8
+    gds_lut_tile_in_top_matches_tile_gds yes (193 child cells, 416004 instances)
+    handoff_load PASS
+
+The load times the top by the tile's views with OpenROAD's timer and the
+written SDC, so its figures are the flow's timer on the hand-off files, not
+sign-off's (+24.6 ps setup, +9.5 ps hold).
+
+Release 1.0 (run 50)
+--------------------
+
 Run 50 is ``make signoff THREADS=8 RECORD=--record`` on a clean clone of
 commit 81ef9f6 with an empty ``build/``. It rebuilt both levels from RTL to
 GDS, ran sign-off on the tile, on the tile at the sustained workload and on
@@ -10,7 +109,7 @@ ECO trial below). The sign-off command then ran with ``--release`` on each
 level, and ``make handoff`` and ``make handoff_load`` on the same clone.
 
 The clean rebuild before it
----------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Run 46 was the same command at commit dc76f3e. Its tile passed, and its top
 failed sign-off on one net, from ``u_seq_ctrl.tile_valid`` through a BUFx16f
@@ -32,7 +131,7 @@ the ECO now does that to any net its second round leaves over the slew aim
 started.
 
 Sign-off
---------
+~~~~~~~~
 
 ::
 
@@ -67,7 +166,7 @@ the deck on 206 of the top's 1,029 windows, as sign-off samples them, and
 found no marker of a rule that stock blocks keep.
 
 Own checks
-----------
+~~~~~~~~~~
 
 ::
 
@@ -96,7 +195,7 @@ at FF, skew 11.7 ps within a tile and 42.5 ps across the hierarchy, and the
 top's side of each crossing within its budget (runs/tile_port_hold.rst).
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` on the same clone gathered 25 files in
 ``build/handoff`` (both levels' GDS, LEF, Liberty at SS, TT and FF, routed

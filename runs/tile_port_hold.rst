@@ -87,18 +87,13 @@ optimistic by the top's skew and derates, to −35 ps. The top now repairs more
 of the crossing on its own side (1,144 buffers against 42), since the tile's
 views ask for the hold that the tile no longer adds.
 
-What is left
-------------
+What was left
+-------------
 
-- Forty pins carry three buffers against the budget of two. On the three
-  pins looked at, the routed tile path holds by 26 ps at FF and 71 ps at SS
-  with its three buffers (``idx_data[0]``, run 44), so the repair on the global
-  routes read them some 18 ps worse than the routes came out. A repair of
-  port hold on the extracted routes would take the third buffer off. It is
-  not written.
-- One boundary pair of 3,504 stands at −20.4 ps at SS (tile 3's index
-  slice), 0.4 ps past the budget.
-- The top side of a crossing is checked against its budget, but the tile's
-  bound also rests on the clock paths' parting point and the port registers'
-  offsets, which flat timing does not check pin by pin (design review, T1).
-  Flat hold on every tile pin net passes at SS and FF.
+Run 45 left forty pins with three buffers against the budget of two, one
+boundary pair at −20.4 ps at SS (tile 3's index slice), and the tile's bound
+checked only on the top side Q. Runs 51 to 53 close all three
+(runs/flat_closure.rst): the tile trims such chains on its extracted routes,
+the top's facing branches are matched to the port registers with SLVT delay
+chains and a trim of every leaf buffer, and flat timing checks the whole
+bound for every pin.
