@@ -4,9 +4,9 @@ Runs
 One row per run that decided something. Times in ps, areas in um2. Each row
 names its record. ``signoff.csv`` holds the figures of the last recorded
 sign-off run of each level, written by ``signoff run --record``.
-``lut_tile.png`` is the routed tile, drawn by ``flow/gds.py`` with
-``IMAGE_WIDTH=200``, and ``lut_engine.png`` the routed top, drawn the same
-way with ``IMAGE_WIDTH=480``.
+``lut_tile.png`` is the routed tile of run 55, drawn by ``flow/gds.py`` with
+``IMAGE_WIDTH=200``, and ``lut_engine.png`` the routed top of the same run,
+drawn the same way with ``IMAGE_WIDTH=480``.
 
 ====================  ===========  ===============  =======  =======  =========  ========  =====  ===============  ======================
 run                   level        stage reached    WNS      TNS      hold       overflow  DRC    cell area        record
