@@ -4,7 +4,12 @@ THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-BUILD_DIR := build/$(LEVEL)$(if $(ROWS),-rows$(ROWS))
+# An ECO named by ECO builds in a folder of its own, from the routed
+# database of the release that it changes (eco/eco.mk).
+ECO ?=
+ECO_SUFFIX := $(if $(ECO),_$(ECO))
+RELEASE_DIR := build/$(LEVEL)$(if $(ROWS),-rows$(ROWS))
+BUILD_DIR := $(RELEASE_DIR)$(ECO_SUFFIX)
 LOG_DIR := $(BUILD_DIR)/logs
 
 include tools/tools.mk
@@ -80,6 +85,7 @@ $(BUILD_DIR)/$(1).odb: $(BUILD_DIR)/$(1).stamp
 $(1): $(BUILD_DIR)/$(1).odb
 endef
 
+ifeq ($(ECO),)
 $(eval $(call layout_stage,floorplan,$(BUILD_DIR)/synth.v))
 $(eval $(call layout_stage,pdn,$(BUILD_DIR)/floorplan.odb))
 $(eval $(call layout_stage,scan_swap,$(BUILD_DIR)/pdn.odb))
@@ -97,6 +103,9 @@ $(eval $(call layout_stage,fill,$(BUILD_DIR)/$(ROUTED_STAGE).odb,flow/corners.tc
 
 # The routed stages also write the extracted parasitics and their netlists.
 $(BUILD_DIR)/detail_route.spef $(BUILD_DIR)/detail_route.v: $(BUILD_DIR)/detail_route.odb ;
+else
+include eco/eco.mk
+endif
 
 scan: scan_swap
 place: placed_timing
@@ -244,9 +253,12 @@ handoff_level: gds views $(BUILD_DIR)/$(ROUTED_STAGE).v $(BUILD_DIR)/reports/gri
 	cp $(BUILD_DIR)/handoff/$(LEVEL)_*.sdc $(HANDOFF_DIR)/$(LEVEL)/
 	cp $(BUILD_DIR)/reports/grid.txt $(HANDOFF_DIR)/$(LEVEL)/$(LEVEL)_grid.txt
 
+# The chip takes the levels after the grid ECO.
+HANDOFF_ECO ?= grid_eco
+
 handoff:
-	$(MAKE) --no-print-directory route handoff_level LEVEL=lut_tile THREADS=$(THREADS)
-	$(MAKE) --no-print-directory route handoff_level LEVEL=lut_engine THREADS=$(THREADS)
+	$(MAKE) --no-print-directory route handoff_level LEVEL=lut_tile ECO=$(HANDOFF_ECO) THREADS=$(THREADS)
+	$(MAKE) --no-print-directory route handoff_level LEVEL=lut_engine ECO=$(HANDOFF_ECO) THREADS=$(THREADS)
 	$(MAKE) --no-print-directory $(HANDOFF_DIR)/lut_engine/virus_stimulus.txt THREADS=$(THREADS)
 	cp signoff/lut_engine_sources.toml $(HANDOFF_DIR)/lut_engine/lut_engine_bumps.toml
 	@ls -l $(HANDOFF_DIR)/*

@@ -5,7 +5,8 @@ ifeq ($(LEVEL),lut_engine)
 # The top reads the tile's abstract and slow-corner view from the tile's own
 # build. Until they exist, a stand-in abstract is written from the tile's
 # grid layout (outline, pins and M6 straps), and the tile has no timing arcs.
-TILE_BUILD ?= build/lut_tile$(if $(ROWS),-rows$(ROWS))
+# The top's ECO takes the tile of the same ECO.
+TILE_BUILD ?= build/lut_tile$(if $(ROWS),-rows$(ROWS))$(ECO_SUFFIX)
 TILE_VIEWS ?= $(TILE_BUILD)/views
 TILE_LAYOUT ?= $(TILE_BUILD)/pdn.def
 
