@@ -38,9 +38,9 @@ test_ir_instances:
 
 # Both levels' drops come from sign-off's own voltage reports at virus power.
 ir_instances:
-	python3 scripts/ir_instances.py --vdd build/signoff/lut_engine/ir/VDD.voltage.csv \
-		--vss build/signoff/lut_engine/ir/VSS.voltage.csv --tile-vdd build/signoff/lut_tile/ir/VDD.voltage.csv \
-		--tile-vss build/signoff/lut_tile/ir/VSS.voltage.csv --supply 0.70
+	python3 scripts/ir_instances.py --vdd build/signoff/lut_engine$(ECO_SUFFIX)/ir/VDD.voltage.csv \
+		--vss build/signoff/lut_engine$(ECO_SUFFIX)/ir/VSS.voltage.csv --tile-vdd build/signoff/lut_tile$(ECO_SUFFIX)/ir/VDD.voltage.csv \
+		--tile-vss build/signoff/lut_tile$(ECO_SUFFIX)/ir/VSS.voltage.csv --supply 0.70
 
 test: test_model test_check_floorplan test_ir_instances test_ir_maps test_power_ratio test_scan_shift test_four_state test_vt_share bench
 	@echo "9 passed, 0 failed"
@@ -81,49 +81,68 @@ test_power_ratio:
 # is the level's whole sign-off run. The tile's sustained figure is a whole
 # run of its own, because the top counts each tile with the power of a tile
 # run that passed, and the top's sustained figure counts the tiles with it.
-POWER_SUSTAINED_lut_tile := build/signoff/lut_tile_sustained/report.json
-POWER_SUSTAINED_lut_engine := build/power/lut_engine_sustained/report.json
+# An ECO's figures come from the configurations of that ECO.
+POWER_SUSTAINED_lut_tile := build/signoff/lut_tile$(ECO_SUFFIX)_sustained/report.json
+POWER_SUSTAINED_lut_engine := build/power/lut_engine$(ECO_SUFFIX)_sustained/report.json
 
 tile_sustained_signoff:
-	signoff run signoff/lut_tile_sustained.toml -D workload=sustained -j $(THREADS) $(RECORD)
+	signoff run signoff/lut_tile$(ECO_SUFFIX)_sustained.toml -D workload=sustained -j $(THREADS) $(RECORD)
 
-build/power/lut_engine_sustained/report.json: FORCE
-	signoff run signoff/lut_engine.toml --only power -j 4 -D workload=sustained \
+$(POWER_SUSTAINED_lut_engine): FORCE
+	signoff run signoff/lut_engine$(ECO_SUFFIX).toml --only power -j 4 -D workload=sustained \
 		-D tile_report=$(POWER_SUSTAINED_lut_tile) --out $(@D)
 
 power_ratio: $(if $(filter lut_engine,$(LEVEL)),$(POWER_SUSTAINED_lut_engine))
-	python3 scripts/power_ratio.py build/signoff/$(LEVEL)/report.json $(POWER_SUSTAINED_$(LEVEL))
+	python3 scripts/power_ratio.py build/signoff/$(LEVEL)$(ECO_SUFFIX)/report.json $(POWER_SUSTAINED_$(LEVEL))
 
 .PHONY: test_power_ratio power_ratio tile_sustained_signoff
 
 # WHOLE SIGN-OFF
 
-# Every level to GDS, the sign-off command on each, then the own checks. Each
-# step runs even when one before it fails, and the target fails at the end if
-# any did, so one call shows every open item.
-SIGNOFF_STEPS := "route gds views LEVEL=lut_tile" "gds LEVEL=lut_engine" \
-	"tile_signoff" "tile_sustained_signoff" "top_signoff" "power_ratio LEVEL=lut_tile" "power_ratio LEVEL=lut_engine" "ir_instances" "ir_maps" "flat_timing" \
-	"scan_shift LEVEL=lut_tile" "scan_shift LEVEL=lut_engine" "four_state_sim LEVEL=lut_tile" \
-	"four_state_sim LEVEL=lut_engine" "shift_hold LEVEL=lut_tile" "shift_hold LEVEL=lut_engine" \
-	"vt_share LEVEL=lut_tile" "vt_share LEVEL=lut_engine" "check_floorplan LEVEL=lut_tile" \
-	"check_floorplan LEVEL=lut_engine"
+# Every level to GDS, the grid ECO on each, then the sign-off command and the
+# own checks on the release and on the ECO'd levels. The two sets of checks
+# read different folders and run side by side. Each step runs even when one
+# before it fails, and the target fails at the end if any did, so one call
+# shows every open item. A colon stands for a space within a step.
+SIGNOFF_ECO := grid_eco
+SIGNOFF_BUILD := route:gds:views:LEVEL=lut_tile gds:LEVEL=lut_engine \
+	route:gds:views:LEVEL=lut_tile:ECO=$(SIGNOFF_ECO) route:gds:LEVEL=lut_engine:ECO=$(SIGNOFF_ECO)
+SIGNOFF_CHECKS := tile_signoff tile_sustained_signoff top_signoff power_ratio:LEVEL=lut_tile power_ratio:LEVEL=lut_engine \
+	ir_instances ir_maps flat_timing scan_shift:LEVEL=lut_tile scan_shift:LEVEL=lut_engine four_state_sim:LEVEL=lut_tile \
+	four_state_sim:LEVEL=lut_engine shift_hold:LEVEL=lut_tile shift_hold:LEVEL=lut_engine vt_share:LEVEL=lut_tile \
+	vt_share:LEVEL=lut_engine
+
+# The ECO keeps the release's placement, which its sign-off holds frozen, so
+# the floorplan check runs on the release alone.
+SIGNOFF_RELEASE_STEPS := $(SIGNOFF_CHECKS) check_floorplan:LEVEL=lut_tile check_floorplan:LEVEL=lut_engine
+SIGNOFF_ECO_STEPS := $(addsuffix :ECO=$(SIGNOFF_ECO),$(SIGNOFF_CHECKS))
+SIGNOFF_LOGS := build/signoff_steps
 
 # RECORD=--record writes each run's figures to runs/signoff.csv.
 RECORD ?=
 
 tile_signoff:
-	signoff run signoff/lut_tile.toml -j $(THREADS) $(RECORD)
+	signoff run signoff/lut_tile$(ECO_SUFFIX).toml -j $(THREADS) $(RECORD)
 
 top_signoff:
-	signoff run signoff/lut_engine.toml -j $(THREADS) $(RECORD)
+	signoff run signoff/lut_engine$(ECO_SUFFIX).toml -j $(THREADS) $(RECORD)
+
+# $(1): steps, $(2): log stem
+signoff_steps = for step in $(1); do \
+		echo "=== make $$step" | tr : ' '; \
+		$(MAKE) --no-print-directory $$(echo $$step | tr : ' ') THREADS=$(THREADS) RECORD=$(RECORD) \
+			|| echo "$$step" | tr : ' ' >> $(2).failed; \
+	done > $(2).log 2>&1
 
 signoff:
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-		echo "=== make $$step"; \
-		$(MAKE) --no-print-directory $$step THREADS=$(THREADS) RECORD=$(RECORD) || failed="$$failed; $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: failed$$failed"; exit 1; fi; \
+	@rm -rf $(SIGNOFF_LOGS) && mkdir -p $(SIGNOFF_LOGS)
+	@$(call signoff_steps,$(SIGNOFF_BUILD),$(SIGNOFF_LOGS)/build); cat $(SIGNOFF_LOGS)/build.log
+	@$(call signoff_steps,$(SIGNOFF_RELEASE_STEPS),$(SIGNOFF_LOGS)/release) & \
+	$(call signoff_steps,$(SIGNOFF_ECO_STEPS),$(SIGNOFF_LOGS)/$(SIGNOFF_ECO)) & \
+	wait; \
+	cat $(SIGNOFF_LOGS)/release.log $(SIGNOFF_LOGS)/$(SIGNOFF_ECO).log; \
+	failed=$$(cat $(SIGNOFF_LOGS)/*.failed 2>/dev/null | paste -sd ';' -); \
+	if [ -n "$$failed" ]; then echo "signoff: failed: $$failed"; exit 1; fi; \
 	echo "signoff: every step passed"
 
 .PHONY: signoff tile_signoff top_signoff

@@ -1,17 +1,19 @@
 # FLAT TIMING
 
-# These targets always time the top with its tiles, whatever LEVEL says.
-FLAT_DIR := build/flat_timing
-FLAT_TOP := build/lut_engine
-FLAT_TILE := build/lut_tile
+# These targets always time the top with its tiles, whatever LEVEL says, and
+# an ECO's top with the tile of the same ECO.
+FLAT_DIR := build/flat_timing$(ECO_SUFFIX)
+FLAT_TOP := build/lut_engine$(ECO_SUFFIX)
+FLAT_TILE := build/lut_tile$(ECO_SUFFIX)
 FLAT_CORNERS := SS FF
 FLAT_MODE_SDC := constraints/lut_engine_func.sdc
 FLAT_TILE_SDC := constraints/lut_tile.sdc
 FLAT_CASE := late_tile_clock
 
 # Until the top is routed, its global routes stand in with estimated
-# parasitics, and the result can only be incomplete.
-ifneq ($(wildcard $(FLAT_TOP)/route_eco.v),)
+# parasitics, and the result can only be incomplete. An ECO folder has no
+# global routes, so its routed files are always read and a missing one fails.
+ifneq ($(ECO)$(wildcard $(FLAT_TOP)/route_eco.v),)
 FLAT_STAGE := route_eco
 FLAT_TOP_NETLIST := $(FLAT_TOP)/route_eco.v
 FLAT_TOP_SPEF := $(FLAT_TOP)/route_eco.spef

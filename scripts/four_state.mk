@@ -1,6 +1,6 @@
 # FOUR-STATE SIMULATION
 
-FOUR_STATE_DIR := build/checks_fourstate/four_state
+FOUR_STATE_DIR := build/checks_fourstate/four_state$(ECO_SUFFIX)
 FOUR_STATE_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 FOUR_STATE_CELL_MODELS := $(wildcard $(FOUR_STATE_CELL_DIR)/asap7sc7p5t_*.v)
 FOUR_STATE_SEED ?= 1
@@ -8,7 +8,7 @@ FOUR_STATE_SEED ?= 1
 # The level's own netlist can be swapped for an earlier one while the level is
 # not routed yet (FOUR_STATE_NETLIST=build/lut_engine/detail_place.v).
 FOUR_STATE_NETLIST ?= $(BUILD_DIR)/$(ROUTED_STAGE).v
-FOUR_STATE_TILE_NETLIST ?= build/lut_tile$(if $(ROWS),-rows$(ROWS))/route_eco.v
+FOUR_STATE_TILE_NETLIST ?= build/lut_tile$(if $(ROWS),-rows$(ROWS))$(ECO_SUFFIX)/route_eco.v
 
 lut_tile_FOUR_STATE_NETLISTS = $(FOUR_STATE_NETLIST)
 lut_engine_FOUR_STATE_NETLISTS = $(FOUR_STATE_TILE_NETLIST) $(FOUR_STATE_NETLIST)

@@ -1,10 +1,10 @@
 # IR MAPS
 
-IR_MAPS_TOP ?= build/signoff/lut_engine/ir
-IR_MAPS_TILE ?= build/signoff/lut_tile/ir
-IR_MAPS_DEF ?= build/lut_engine/fill.def
-IR_MAPS_LEF ?= build/lut_tile/views/lut_tile.lef
-IR_MAPS_DIR ?= build/ir_maps
+IR_MAPS_TOP ?= build/signoff/lut_engine$(ECO_SUFFIX)/ir
+IR_MAPS_TILE ?= build/signoff/lut_tile$(ECO_SUFFIX)/ir
+IR_MAPS_DEF ?= build/lut_engine$(ECO_SUFFIX)/fill.def
+IR_MAPS_LEF ?= build/lut_tile$(ECO_SUFFIX)/views/lut_tile.lef
+IR_MAPS_DIR ?= build/ir_maps$(ECO_SUFFIX)
 
 # The DEF and LEF must be the layout that the top's sign-off analysed, since
 # they place the tile's own map in top coordinates.

@@ -1,6 +1,6 @@
 # SHIFT HOLD WITH SCAN_EN FREE
 
-SHIFT_HOLD_DIR := build/checks_fourstate/shift_hold
+SHIFT_HOLD_DIR := build/checks_fourstate/shift_hold$(ECO_SUFFIX)
 SHIFT_HOLD_CORNERS := SS FF
 
 # An unrouted stage can stand in while a level is not routed yet
@@ -8,14 +8,18 @@ SHIFT_HOLD_CORNERS := SS FF
 SHIFT_HOLD_STAGE ?= $(ROUTED_STAGE)
 SHIFT_HOLD_SDC ?=
 
+# An ECO folder has no stage database but fill.odb, which is read with the
+# parasitics of the ECO's routes.
+SHIFT_HOLD_DATABASE = $(BUILD_DIR)/$(if $(ECO),fill,$(SHIFT_HOLD_STAGE)).odb
+
 # Each corner runs in a session of its own, with that corner's libraries alone.
 # $(1): corner, $(2): constraints added to the level's own, $(3): report, $(4): log
-shift_hold_run = CORNER=$(1) SHIFT_HOLD_STAGE=$(SHIFT_HOLD_STAGE) SHIFT_HOLD_SDC="$(2)" SHIFT_HOLD_REPORT=$(3) \
+shift_hold_run = CORNER=$(1) SHIFT_HOLD_STAGE=$(SHIFT_HOLD_STAGE) SHIFT_HOLD_SDC="$(2)" SHIFT_HOLD_REPORT=$(3)$(if $(ECO), SHIFT_HOLD_DATABASE=$(SHIFT_HOLD_DATABASE)) \
 	$(call run_layout,scripts/shift_hold.tcl,$(4))
 
 define shift_hold_corner
 shift_hold_$(1):
-	@for file in $(BUILD_DIR)/$(SHIFT_HOLD_STAGE).odb $(if $(filter detail_route route_eco,$(SHIFT_HOLD_STAGE)),$(BUILD_DIR)/$(SHIFT_HOLD_STAGE).spef) $(SHIFT_HOLD_SDC); do \
+	@for file in $(SHIFT_HOLD_DATABASE) $(if $(filter detail_route route_eco,$(SHIFT_HOLD_STAGE)),$(BUILD_DIR)/$(SHIFT_HOLD_STAGE).spef) $(SHIFT_HOLD_SDC); do \
 		test -f $$$$file || { echo "shift_hold: missing $$$$file"; exit 1; }; \
 	done
 	@mkdir -p $(SHIFT_HOLD_DIR)
@@ -34,6 +38,7 @@ SHIFT_HOLD_BAD_CASES := latency:'hold violations' untimed:'scan inputs without a
 
 test_shift_hold: override LEVEL := lut_tile
 test_shift_hold: override BUILD_DIR := build/lut_tile
+test_shift_hold: override ECO :=
 test_shift_hold:
 	@test -f build/lut_tile/route_eco.spef || { echo "test_shift_hold: the tile is not routed"; exit 1; }
 	@mkdir -p $(SHIFT_HOLD_DIR)/test

@@ -40,7 +40,13 @@ foreach lib $block_libs {
 
 # LAYOUT AND PARASITICS
 
-read_db $build/$stage.odb
+# An ECO's folder has no stage database, so its final one is given.
+if {[info exists ::env(SHIFT_HOLD_DATABASE)]} {
+    set database $::env(SHIFT_HOLD_DATABASE)
+} else {
+    set database $build/$stage.odb
+}
+read_db $database
 if {$stage in {detail_route route_eco}} {
     read_spef $build/$stage.spef
     set parasitics extracted
@@ -126,6 +132,9 @@ set verdict [expr {[llength $failures] ? "FAIL" : "PASS"}]
 set report [open $report_file w]
 puts $report "level $level"
 puts $report "stage $stage"
+if {[info exists ::env(SHIFT_HOLD_DATABASE)]} {
+    puts $report "database $database"
+}
 puts $report "corner $corner"
 puts $report "parasitics $parasitics"
 puts $report "derates early 0.95 late 1.05"

@@ -2,7 +2,7 @@
 
 # The routed layout with fill is read where it exists, else the routed one.
 VT_SHARE_DEF ?= $(firstword $(wildcard $(BUILD_DIR)/fill.def $(BUILD_DIR)/detail_route.def))
-VT_SHARE_DIR := build/checks_fourstate/vt_share
+VT_SHARE_DIR := build/checks_fourstate/vt_share$(ECO_SUFFIX)
 
 vt_share:
 	@test -n "$(VT_SHARE_DEF)" || { echo "vt_share: no fill.def or detail_route.def in $(BUILD_DIR)"; exit 1; }
