@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding came with a failing case and was checked against the plan, which was then fixed. Rows R1 to R10 come from the review of the first plan. Rows S1 to S5 come from a second review, of the revised plan. Rows T1 to T6 come from a review of the tile's port budgets and the top's floorplan as built, which were added to the plan later.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding came with a failing case and was checked against the plan, which was then fixed. Rows R1 to R10 come from the review of the first plan. Rows S1 to S5 come from a second review, of the revised plan. Rows T1 to T6 come from a review of the tile's port budgets and the top's floorplan as built, which were added to the plan later. Rows G1 to G5 come from a review of the grid ECO of release 1.2 (plan, grid ECO), given the requirements and the changed plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -117,5 +117,30 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - Reason restated: the skew between the scan flops of neighbouring tiles has no budget, so that hold is timed at the top in both modes.
      - Sign-off's shift mode and ``make shift_hold`` on the routed top.
+   * - G1
+     - The tile's estimated saving (0.37 mV on VDD, 0.39 mV on VSS) exceeds what the plan's own series path allows for removing the M5 climb (4.41 of 23.41 Ω on VDD, at most 0.27 mV). The new segments are power pins, which the tile's sign-off takes as ideal supplies, so part of the drop moves to the top's side. The doubled-via trial, which left VDD unchanged, does not show that the rails hold the rest.
+     - medium
+     - Plan states the cause, drops the claim about the rails and records the doubled-via trial as deciding nothing. The per-instance figure still takes the top's drop at one node near each tile's centre, not at the landings on the segments. That is listed as a weakness, with over 1.6 points of margin left.
+     - Sign-off IR of both ECO configurations and ``make ir_instances ECO=grid_eco`` (runs/grid_eco.rst).
+   * - G2
+     - The segments block 13 to 14 M6 tracks over the top rows (0.072 um spacing to wide M6), not two, in the north-edge field, and the 16 rerouted nets include index and table nets with tight minimum delays. The plan gave no timing after the ECO.
+     - medium
+     - Track count corrected. The tile's sign-off and flat timing run on the ECO'd levels, and the record compares them with release 1.1.
+     - ``signoff run signoff/lut_tile_grid_eco.toml`` (setup and hold at SS and FF) and ``make flat_timing ECO=grid_eco`` (port bounds, hold across tile pins), runs/grid_eco.rst.
+   * - G3
+     - "Meets M8 every 5 um" is wrong. A rail's M8 straps stand 2.5 and 7.5 um apart in turn, so the longest run along M7 to the rail's M8 falls from 5 to 3.75 um.
+     - low
+     - Text corrected.
+     - Plan, grid ECO.
+   * - G4
+     - The release column of the drop table disagreed with the paragraph before it (1.37% and 1.39%, from an older run), and the table listed 2 of the 16 instance rails.
+     - low
+     - Paragraph brought to run 55 (1.42% and 1.36%). Every instance rail before and after goes in the drop record.
+     - runs/ir_maps.rst, release 1.1 and ECO columns.
+   * - G5
+     - "Pins stay" contradicts the segments becoming M6 power pins, which changes the tile's abstract that the top reads.
+     - low
+     - Plan says that signal pins stay and that the ECO writes the tile's views again. The top's ECO reads the ECO'd tile's views and lands on the new pin shapes.
+     - Sign-off's frozen check (pins and pin order unchanged) and the top's ECO configuration, whose macro is the ECO'd tile.
 
 The bench runs at ROWS = 10. All twelve runs (``sustained``, ``virus``, ``planes``, ``stalls``, ``extremes``, ``drain_stall``, ``late_act``, ``apb``, ``reset_core``, ``reset_apb``, ``reset_both`` and ``scan_clock``) pass in the simulator and in the sign-off bench check. The model tests pass, and the vector files in tests/cases are generated at ROWS = 10.

@@ -292,7 +292,40 @@ worst instance, tile budget of 0.6%   2.22% (tile 0)   2.31% (tile 0)   3%
 
 The instance figures add the tile's budget of 0.6% in place of its own drop, which was not measured for that run, and the stand-in has the earlier outline of 56 × 168 um. The routed top and tile replace the study: sign-off measures each level at the virus power on the real layout, and ``make ir_maps`` draws the combined drop of every instance (runs/ir_maps.rst). Hot spots are cleared with added straps and vias and by spreading clock buffers, with routing and timing held.
 
-On the routed top the drop first came to 1.87% on VDD and 1.95% on VSS, at piles of clock buffers that the tree builder had left at the edges of the sequencer region. Wider M7 straps took 0.2 to 0.3 points off but moved timing (runs/top_signoff.rst). Spreading the buffers among their loads cleared both hot spots with the grid unchanged. On the release run, with the stronger virus of the power ratio, sign-off gives 1.37% on VDD and 1.39% on VSS, and every instance rail holds at 1.64% or less at 1.25 times the virus power (runs/ir_maps.rst, which also gives each instance before and after that fix).
+On the routed top the drop first came to 1.87% on VDD and 1.95% on VSS, at piles of clock buffers that the tree builder had left at the edges of the sequencer region. Wider M7 straps took 0.2 to 0.3 points off but moved timing (runs/top_signoff.rst). Spreading the buffers among their loads cleared both hot spots with the grid unchanged. On release 1.1 (run 55), with the stronger virus of the power ratio, sign-off gives 1.42% on VDD and 1.36% on VSS, and every instance rail holds at 1.64% or less at 1.25 times the virus power (runs/ir_maps.rst, which also gives each instance before and after that fix).
+
+Grid ECO
+~~~~~~~~
+
+Release 1.2 adds metal to the grid of release 1.1 as an ECO on the released databases (``eco/``). Cells, placement, signal pins and the release's wires stay, and only the signal wires that the new metal displaces are routed again. The tile's M6 power pins gain the two segments below, so the ECO writes the tile's abstract and timing views again, and the top reads them. The figures below are estimates from sign-off's own solver and currents of release 1.1, run on the released layout with the metal added, before the ECO was routed. Sign-off's figures on the ECO'd layout are in runs/grid_eco.rst.
+
+The tile's worst drop is at the index input buffers packed under the dense pin field at the west of the north edge, 1.46 mV on VDD and 1.43 mV on VSS at the virus power, about fifteen times the tile's median. Their current enters through the M1 and M2 rails of the top rows. It reaches them from the last M6 pair (VDD at y = 153.18 um, VSS at 152.79 um) up 2.1 to 2.7 um of the 0.216 um M5 straps, at 2.1 Ω/um, and then through one rail via stack at each strap, whose single V4 cut (11.8 Ω) makes about 19 Ω a stack. The M5 columns above the straps are the north-edge pins' access, at 0.096 um pitch, so no M5 can be added there.
+
+- Two M6 segments, one a rail, each 0.288 um wide with 0.096 um between them as in the tile's M6 pairs, span x = 9.91 to 25.54 um over the field. The VSS segment ends at the top of the VSS M5 straps (y = 155.53 um) and the VDD segment 0.384 um lower, inside the VDD straps, so each joins its straps with the grid's own V5 arrays and no M5 is added. The segments become part of the tile's M6 power pins, and the top lands its M7 straps on them.
+- That takes the M5 climb out of the path of the two top rows and leaves the rails and stacks. Sign-off's solver gives 1.09 mV on VDD and 1.04 mV on VSS (0.156% against 0.208%), the goal in the ECO's configuration. That is more than the climb's share of the series path above (at most 19% on VDD and 23% on VSS), because the tile's sign-off takes every M6 pin as an ideal supply, the new segments too. Part of the saving thus moves to the top's side, where the per-instance figure counts the top's drop at one node near the tile's centre, not at the landings on the segments. The instance figures keep well over a point of margin, so we take that as it is and list it.
+- We add no stacks into the pin field. A trial that doubled every via of the top rows' stacks took VSS to 0.96 mV and left VDD where it was, which more likely shows that the solver merges vias at one place than that the stacks carry nothing, so it decides nothing.
+- With the 0.072 um spacing to wide M6, the segments block 13 to 14 M6 tracks over the top rows across 15.6 um, of about 49 between the last pair and the north edge. 16 signal nets had wires there and are routed again, index and table nets among them. Sign-off's setup and hold of the ECO'd tile and flat timing are in runs/grid_eco.rst.
+
+The instances differ by the top's part, which is the mesh between the bumps and the tile pins. The tile draws its current (about 32 mA per rail at the virus power) over its whole footprint, through about 290 M7 landings per rail on its M6 straps. The M8 mesh carries it east and west at 0.401 Ω/sq × 10/2 = 2.0 Ω/sq per rail, the M9 mesh north and south at the same, helped by M7.
+
+- M8 allows no strap wider than 2 um, and a strap of 1 um or more keeps 1 um from a 2 um strap. So each 3 um gap of the mesh takes one 1 um strap, on the net of the strap below it. Each rail then has 3 um of M8 in every 10 um, and its east-west resistance falls to 1.34 Ω/sq. M8 density rises from 40% to at most 60%.
+- The new straps join every M7 strap of their net that they cross with 13 × 7 V7 cuts and every M9 strap with 8 × 18 V8 cuts, at the grid's cut pitches. A rail's M8 straps then stand 2.5 and 7.5 um apart in turn, so the current that a tile draws over its footprint runs at most 3.75 um along an M7 strap to its rail's M8, instead of 5 um.
+- Where a new strap would cross an M7 clock wire of the top it stops 0.4 um short of it. Run over them, the straps slowed the top's branches to the tiles and the drain registers by 1 to 2 ps and cost 1.5 ps of the drain port bound on flat timing. Pieces that land on no strap are left out. 442 pieces remain.
+- The M7 straps land on the tiles' new segments, three for each segment, 48 V6 arrays in all. No M7 track is taken, since the landings lie under M7 power straps.
+- Denser via arrays between the meshes take almost nothing off. The mesh's own arrays have 182 V7 cuts (0.045 Ω) and 306 V8 cuts (0.021 Ω) a crossing, and each landing on the tile has 28 V6 cuts (0.29 Ω) for about 0.11 mA, 0.03 mV.
+
+The release column is sign-off's own figure on run 55. runs/ir_maps.rst gives all sixteen instance rails before and after, from sign-off's reports.
+
+=============================  ============  ============
+top, at the virus power        release 1.1   ECO estimate
+=============================  ============  ============
+worst node VDD                 9.93 mV       9.33 mV
+worst node VSS                 9.52 mV       8.89 mV
+tile 2 VSS, at its pin node    7.75 mV       6.55 mV
+tile 1 VDD, at its pin node    6.95 mV       5.69 mV
+=============================  ============  ============
+
+The top's own peaks in the north band (the core clock's input buffer at the west edge on VDD, a table bus buffer at (198.3, 178.2) um on VSS) lie near bumps of the other rail, 68 and 27 um from the nearest of their own. The M8 pieces serve them too, but less than the instances, because the clock trunk's wires cut the north band's new straps into short pieces.
 
 Clock tree
 ----------
