@@ -46,6 +46,8 @@ run 53                lut_engine   GDS, flat        +10.8    0        +7.5 FF   
 run 54                lut_engine   GDS, timing      +24.6    0        +9.5 FF    0         0      n/a              flat_closure.rst
 run 55 (release)      lut_tile     GDS, sign-off    +16.3    0        +7.0 FF    0         0      5,211.9          release.rst
 run 55 (release)      lut_engine   GDS, sign-off    +24.6    0        +9.5 FF    0         0      5,718.5          release.rst
+run 56 (grid ECO)     lut_tile     GDS, sign-off    +16.3    0        +7.0 FF    0         0      5,211.9          grid_eco.rst
+run 56 (grid ECO)     lut_engine   GDS, sign-off    +24.6    0        +9.5 FF    0         0      5,718.5          grid_eco.rst
 ====================  ===========  ===============  =======  =======  =========  ========  =====  ===============  ======================
 
 "(est)" marks the synthesis tool's own estimate with ideal clocks and no
@@ -57,4 +59,5 @@ stock blocks do not break.
 Rows marked "flow", "flat" or "timing" give the flow's own routed figures,
 or sign-off's timing alone for the seed runs, whose best and worst figures
 are in their record. Run 46 is the first clean rebuild, which missed one
-setup endpoint at sign-off (runs/release.rst).
+setup endpoint at sign-off (runs/release.rst). Run 56 is the grid ECO on
+the databases of run 55, not a clean rebuild.
