@@ -30,19 +30,30 @@ loads taken out, so it shows the drop before that hot-spot fix on today's
 design. Route 3 (runs/top_signoff.rst) had the same fault but was measured
 at the top only.
 
-=========  =======  =======  =======  =======  =======  =======
-instance   VDD, 49  VDD, 50  VDD, 55  VSS, 49  VSS, 50  VSS, 55
-=========  =======  =======  =======  =======  =======  =======
-tile 0     1.38     1.38     1.38     1.43     1.43     1.43
-tile 1     1.50     1.50     1.50     1.57     1.57     1.56
-tile 2     1.45     1.44     1.44     1.65     1.64     1.64
-tile 3     1.20     1.20     1.20     1.55     1.55     1.55
-tile 4     1.09     1.09     1.09     1.24     1.24     1.24
-tile 5     1.16     1.15     1.15     1.28     1.28     1.28
-tile 6     1.42     1.42     1.42     1.40     1.41     1.40
-tile 7     1.45     1.45     1.45     1.56     1.57     1.56
-top cells  1.83     1.37     1.42     1.79     1.39     1.36
-=========  =======  =======  =======  =======  =======  =======
+=========  =======  =======  =======  =======  =======  =======  =======  =======
+instance   VDD, 49  VDD, 50  VDD, 55  VSS, 49  VSS, 50  VSS, 55  VDD, 56  VSS, 56
+=========  =======  =======  =======  =======  =======  =======  =======  =======
+tile 0     1.38     1.38     1.38     1.43     1.43     1.43     1.17     1.19
+tile 1     1.50     1.50     1.50     1.57     1.57     1.56     1.21     1.35
+tile 2     1.45     1.44     1.44     1.65     1.64     1.64     1.18     1.35
+tile 3     1.20     1.20     1.20     1.55     1.55     1.55     1.00     1.30
+tile 4     1.09     1.09     1.09     1.24     1.24     1.24     0.90     1.06
+tile 5     1.16     1.15     1.15     1.28     1.28     1.28     1.01     1.05
+tile 6     1.42     1.42     1.42     1.40     1.41     1.40     1.14     1.22
+tile 7     1.45     1.45     1.45     1.56     1.57     1.56     1.18     1.28
+top cells  1.83     1.37     1.42     1.79     1.39     1.36     1.33     1.27
+=========  =======  =======  =======  =======  =======  =======  =======  =======
+
+Run 56 is the grid ECO on the databases of run 55 (runs/grid_eco.rst), with
+the tile's M6 segments over its index input buffers and the top's M8 straps
+in the gaps of its mesh. Its maps are ``runs/ir_maps_grid_eco.png``, drawn by
+``make ir_maps ECO=grid_eco``. On VDD the tile's worst point is now a clock
+leaf buffer at x = 37 um (1.09 mV), with the input buffers just below it
+(1.085 mV). On VSS the input buffers stay the worst, at 1.04 mV. Every
+instance rail falls, the worst from 1.64% to 1.35% (tile 2, VSS).
+
+.. image:: ir_maps_grid_eco.png
+   :width: 640
 
 Run 55 is release 1.1, whose top differs from run 50 in its clock cells'
 flavours and delay chains (runs/flat_closure.rst). Its top VDD peak is the
