@@ -92,12 +92,17 @@ Sign-off of the ECO'd tile: "SIGNOFF PASS lut_tile_grid_eco: 28 passed",
 with frozen "7 of 7 items passed" and ir_drop_pct 0.15586 against the goal
 0.16. Its first run failed only on the record check, as the configuration
 had no row in runs/signoff.csv yet, and the run with ``--record`` passed.
+``signoff run signoff/lut_tile_grid_eco.toml --release`` then gave
+"SIGNOFF PASS lut_tile_grid_eco: 29 passed".
 Sign-off of the ECO'd top passed 29 checks, goals "3 of 3 items passed"
 (ir_drop_pct 1.333 against 1.34), and failed its levels check, which read
 the tile's report of that first run. That run also read a GDS of the first
 top ECO, which had not been streamed again after the clock gaps were cut,
 so its DRC and LVS passes stand for that layout, not the final one. Its
-timing, power and drop come from the final DEF. The top's frozen check counts two nets
+timing, power and drop come from the final DEF. With the GDS streamed from
+the final DEF, ``signoff run signoff/lut_engine_grid_eco.toml --release``
+gave "SIGNOFF PASS lut_engine_grid_eco: 31 passed", levels and record
+included, with the same timing, power and drop as in the table. The top's frozen check counts two nets
 rerouted, the supplies, since its signal nets were not touched. The top's
 setup at SS moved by 0.05 ps and its clock skew by 0.46 ps, and the tile's
 clock and port skew by 0.13 ps, the coupling of the metal added.
@@ -145,8 +150,10 @@ Not done or open
 ----------------
 
 - No clean ``make signoff`` of the ECO has run, so release 1.2 is not
-  declared. ``signoff run --release`` has not run on the ECO
-  configurations.
+  declared. ``make signoff`` now builds the release and the ECO and runs
+  both sets of checks side by side, and that form has not yet run end to
+  end. ``signoff run --release`` passed on both ECO configurations on the
+  builds of run 56.
 - The per-instance figure takes the top's drop at one node near each tile's
   centre, not at the landings on the new segments (review G1).
 - A trial that doubled the rail via stacks under the field decided nothing,
