@@ -4,9 +4,9 @@ Runs
 One row per run that decided something. Times in ps, areas in um2. Each row
 names its record. ``signoff.csv`` holds the figures of the last recorded
 sign-off run of each level, written by ``signoff run --record``.
-``lut_tile.png`` is the routed tile of run 55, drawn by ``flow/gds.py`` with
-``IMAGE_WIDTH=200``, and ``lut_engine.png`` the routed top of the same run,
-drawn the same way with ``IMAGE_WIDTH=480``.
+``lut_tile.png`` is the ECO'd tile of run 57 (release 1.2), drawn from its
+final DEF by ``flow/gds.py`` with ``IMAGE_WIDTH=200``, and ``lut_engine.png``
+the ECO'd top of the same run, drawn the same way with ``IMAGE_WIDTH=480``.
 
 ====================  ===========  ===============  =======  =======  =========  ========  =====  ===============  ======================
 run                   level        stage reached    WNS      TNS      hold       overflow  DRC    cell area        record
@@ -48,6 +48,8 @@ run 55 (release)      lut_tile     GDS, sign-off    +16.3    0        +7.0 FF   
 run 55 (release)      lut_engine   GDS, sign-off    +24.6    0        +9.5 FF    0         0      5,718.5          release.rst
 run 56 (grid ECO)     lut_tile     GDS, sign-off    +16.3    0        +7.0 FF    0         0      5,211.9          grid_eco.rst
 run 56 (grid ECO)     lut_engine   GDS, sign-off    +24.6    0        +9.5 FF    0         0      5,718.5          grid_eco.rst
+run 57 (release 1.2)  lut_tile     ECO, sign-off    +16.3    0        +7.0 FF    0         0      5,211.9          release.rst
+run 57 (release 1.2)  lut_engine   ECO, sign-off    +24.6    0        +9.5 FF    0         0      5,718.5          release.rst
 ====================  ===========  ===============  =======  =======  =========  ========  =====  ===============  ======================
 
 "(est)" marks the synthesis tool's own estimate with ideal clocks and no
@@ -60,4 +62,6 @@ Rows marked "flow", "flat" or "timing" give the flow's own routed figures,
 or sign-off's timing alone for the seed runs, whose best and worst figures
 are in their record. Run 46 is the first clean rebuild, which missed one
 setup endpoint at sign-off (runs/release.rst). Run 56 is the grid ECO on
-the databases of run 55, not a clean rebuild.
+the databases of run 55, not a clean rebuild. Run 57 is the clean rebuild
+of release 1.2. Its rows give the ECO'd levels, and the release's own
+configurations passed in the same run with run 55's figures.

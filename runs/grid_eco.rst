@@ -146,17 +146,19 @@ trunk's wires cut the north band's new straps into short pieces. Denser via
 arrays between the meshes were not added, since the mesh's own arrays drop
 0.03 mV or less (doc/plan.rst).
 
+Run 56 was not a clean rebuild. Run 57 (runs/release.rst) is: ``make
+signoff`` on a clean clone rebuilt release 1.1, applied this ECO and passed
+every sign-off and own check at both levels, with layouts identical to run
+56's, and ``signoff run --release`` passed on both ECO configurations. That
+run declares release 1.2.
+
 Not done or open
 ----------------
 
-- No clean ``make signoff`` of the ECO has run, so release 1.2 is not
-  declared. ``make signoff`` now builds the release and the ECO and runs
-  both sets of checks side by side, and that form has not yet run end to
-  end. ``signoff run --release`` passed on both ECO configurations on the
-  builds of run 56.
 - The per-instance figure takes the top's drop at one node near each tile's
   centre, not at the landings on the new segments (review G1).
 - A trial that doubled the rail via stacks under the field decided nothing,
   as the solver seems to merge vias at one place.
-- ``make check_floorplan`` was not run on the ECO'd levels, whose placement
-  sign-off's frozen check holds equal to the release's.
+- ``make check_floorplan`` reads the placed DEF, which the ECO does not
+  change, so it runs on the release alone. Sign-off's frozen check holds the
+  ECO's placement equal to the release's.

@@ -50,7 +50,9 @@ in the gaps of its mesh. Its maps are ``runs/ir_maps_grid_eco.png``, drawn by
 ``make ir_maps ECO=grid_eco``. On VDD the tile's worst point is now a clock
 leaf buffer at x = 37 um (1.09 mV), with the input buffers just below it
 (1.085 mV). On VSS the input buffers stay the worst, at 1.04 mV. Every
-instance rail falls, the worst from 1.64% to 1.35% (tile 2, VSS).
+instance rail falls, the worst from 1.64% to 1.35% (tile 2, VSS). Run 57, the clean
+rebuild of release 1.2 (runs/release.rst), gave the same figures on both
+levels and every instance.
 
 .. image:: ir_maps_grid_eco.png
    :width: 640
@@ -66,8 +68,8 @@ share of 1.8%. Run 49's VDD misses it at a pile of clock leaf buffers of tile
 the grid unchanged. The instances hardly move, because their drop comes from
 the top's grid at the tile pins, not from the north band.
 
-Hot spots left
---------------
+Hot spots of release 1.1
+------------------------
 
 - Inside every tile the worst point is the same: the input buffers of the
   index port in the top row, at about (15.5, 155.2) um in the tile, north of
@@ -83,8 +85,11 @@ Hot spots left
   worst VSS point an index slice register of tile 4 on run 50 and a table
   bus buffer at (198.3, 178.2) um on run 55.
 
-Every instance rail holds 3% with more than 1.3 points to spare, so no strap
-or via was added in this run. The tile's input-buffer cluster is the place
-for an added M6 strap along the tile's north edge, if a later virus or a
-denser tile needs it. The maps of run 49 are not committed, and its table is
-from ``make ir_maps`` on that run's reports.
+Every instance rail of release 1.1 held 3% with more than 1.3 points to
+spare, and no strap or via was added in run 55. Release 1.2 adds them by
+the grid ECO (runs/grid_eco.rst): M6 pin segments over the tile's input
+buffers, and M8 straps in the top's mesh over every tile, whose drops before
+and after are the run 56 columns above.
+
+The maps of run 49 are not committed, and its table is from ``make
+ir_maps`` on that run's reports.

@@ -1,5 +1,130 @@
-Release run
-===========
+Release runs
+============
+
+Release 1.2 (run 57)
+--------------------
+
+Run 57 is ``make signoff THREADS=8`` on a clean clone of commit 61725a1 with
+an empty ``build/``. It rebuilt both levels from RTL to GDS as release 1.1,
+applied the grid ECO to each (runs/grid_eco.rst), and then ran sign-off and
+every own check on the release and on the ECO'd levels, the two sets side by
+side. Every step passed, in 2 hours 12 minutes. The filled DEF and the GDS of
+all four layouts were identical to those of run 55 (the release) and run 56
+(the ECO). The sign-off command then ran with ``--release`` on both ECO
+configurations, and ``make handoff`` and ``make handoff_load`` on the same
+clone. ``RECORD`` was left empty, because both sets of checks would have
+written ``runs/signoff.csv`` at once. The ``--release`` runs judged the
+record that run 56 wrote, and the figures agree.
+
+Sign-off
+~~~~~~~~
+
+::
+
+    SIGNOFF PASS lut_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lut_tile_sustained: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lut_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF PASS lut_tile_grid_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lut_tile_grid_eco_sustained: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lut_engine_grid_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+With ``--release`` on the ECO configurations:
+
+::
+
+    SIGNOFF PASS lut_tile_grid_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lut_engine_grid_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ECO configurations' frozen check passed 7 of 7 items at both levels
+(logic, placement, base layers, pins, pin order, outline and clock tree, 0
+changes each), and their goals held: ir_drop_pct 0.15586 against 0.16 on the
+tile and 1.333 against 1.34 on the top.
+
+=====================================  ==================  ==================  ==================  ==================
+figure (sign-off)                      tile, 1.1           tile, 1.2           top, 1.1            top, 1.2
+=====================================  ==================  ==================  ==================  ==================
+setup, func SS                         +16.3 ps            +16.3 ps            +24.6 ps            +24.6 ps
+hold, func FF                          +7.0 ps             +7.0 ps             +9.5 ps             +9.5 ps
+hold, shift SS                         +14.9 ps            +15.2 ps            +17.2 ps            +17.7 ps
+port skew, SS                          8.1 ps              8.2 ps              25.4 ps             25.4 ps
+clock skew                             13.2 ps             13.4 ps             62.5 ps             63.0 ps
+power, virus (sustained)               22.13 mW (15.71)    22.13 mW (15.71)    222.31 mW (159.29)  222.31 mW (159.30)
+static drop VDD, VSS                   0.208%, 0.205%      0.156%, 0.149%      1.418%, 1.360%      1.333%, 1.270%
+nets rerouted (frozen)                                     19                                      2
+signal wire length                     141,678 um          141,684 um          387,705 um          387,705 um
+DRC, router violations                 0, 0                0, 0                0, 0                0, 0
+=====================================  ==================  ==================  ==================  ==================
+
+The top's port skew limit is 5% of the period (35.5 ps). The release
+columns are this run's release configurations, whose figures equal those of
+run 55 below.
+
+Own checks
+~~~~~~~~~~
+
+Every own check passed on both. On the ECO'd levels (``ECO=grid_eco``):
+
+::
+
+    power_ratio LEVEL=lut_tile    virus 22.132 mW, sustained 15.708 mW, ratio 1.409 (at least 1.3)
+    power_ratio LEVEL=lut_engine  virus 222.305 mW, sustained 159.295 mW, ratio 1.396 (at least 1.3)
+    ir_instances                  0 of 16 instance rails miss (worst 1.35%, tile 2, VSS)
+    ir_maps                       0 of 16 instance rails miss 3%
+    flat_timing                   FLAT TIMING PASS: 46 items
+    scan_shift LEVEL=lut_tile     scan_shift PASS: 8 of 8 chains pass
+    scan_shift LEVEL=lut_engine   scan_shift PASS: 8 of 8 chains pass
+    four_state_sim LEVEL=lut_tile     201 checks of drn_valid, 0 unknown
+    four_state_sim LEVEL=lut_engine   452 core and 70 APB checks, 0 unknown, 0 wrong
+    shift_hold LEVEL=lut_tile     verdict PASS (worst hold +15.3 ps SS, +7.5 ps FF)
+    shift_hold LEVEL=lut_engine   verdict PASS (worst hold +17.0 ps SS, +3.6 ps FF)
+    vt_share LEVEL=lut_tile       slvt_share_pct 4.77 against at most 28: PASS
+    vt_share LEVEL=lut_engine     slvt_share_pct 10.58 against at most 28: PASS
+    signoff: every step passed
+
+On the release, the same checks and ``check_floorplan`` at both levels gave
+the figures of run 55 below. The floorplan check reads the placed DEF, which
+the ECO does not change, so it ran on the release alone.
+
+=====================================  =============  =============
+flat timing                            release 1.1    release 1.2
+=====================================  =============  =============
+setup WNS, SS                          10.8 ps        10.6 ps
+hold WNS, FF                           7.5 ps         7.5 ps
+skew within a tile, SS                 11.7 ps        11.7 ps
+skew across the hierarchy, SS          41.9 ps        41.6 ps
+boundary skew, SS and FF               −10.4, 14.7    −10.4, 14.8
+hold across tile pins, FF              35.7 ps        35.7 ps
+port bound, outputs, SS and FF         21.6, 19.1     21.6, 19.1
+hold buffers on a tile pin net         2              2
+=====================================  =============  =============
+
+Every instance rail at 1.25 times the virus power came out as in run 56
+(runs/ir_maps.rst), from 1.64% to 1.35% at worst (tile 2, VSS), and the
+maps drawn by ``make ir_maps ECO=grid_eco`` equal ``runs/ir_maps_grid_eco.png``.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` gathered the ECO'd levels' files, and ``make handoff_load``
+loaded them as the chip would:
+
+::
+
+    files_missing 0
+    unlinked_instances_SS 0
+    unannotated_drivers_with_loads_SS 0
+    worst_setup_SS 19.1 u_drain_collect.reserved[2]$_DFF_P_/D
+    worst_hold_FF 5.7 u_drain_collect.res_data[42]$_DFFE_PP_/D
+    gds_lut_engine_lut_tile_instances 8
+    gds_lut_tile_in_top_matches_tile_gds yes (193 child cells, 416068 instances)
+    handoff_load PASS
+
+The grid reports in the hand-off list the ECO's metal: the top's 1 um M8
+straps (18 rows on VDD, 19 on VSS) beside its 2 um mesh, and the tile's two
+M6 pin segments as the last M6 line of each rail.
+
+Release 1.1 (run 55)
+--------------------
 
 Run 55 is ``make signoff THREADS=8 RECORD=--record`` on a clean clone of
 commit 0d38b7e (release 1.1) with an empty ``build/``. It rebuilt both levels
@@ -12,7 +137,7 @@ handoff_load`` on the same clone. The changes since release 1.0 are in
 runs/flat_closure.rst.
 
 Sign-off
---------
+~~~~~~~~
 
 ::
 
@@ -45,7 +170,7 @@ DRC, router violations                 0, 0                    0, 0
 The top's port skew limit is 5% of the period (35.5 ps).
 
 Own checks
-----------
+~~~~~~~~~~
 
 ::
 
@@ -75,7 +200,7 @@ margin 19.1 ps, outputs at FF). The top's shift hold with ``scan_en`` free
 scan input. Sign-off's shift mode, with ``scan_en`` held, gives +9.5 ps.
 
 Hand-off
---------
+~~~~~~~~
 
 ``make handoff`` on the same clone gathered both levels' GDS, LEF, Liberty
 at SS, TT and FF, routed netlist, SPEF, SDC of each mode and grid report,
