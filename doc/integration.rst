@@ -4,8 +4,9 @@ Integration notes
 The engine is handed to the NPU as one hardened block, ``lut_engine``, with
 its eight ``lut_tile`` instances inside. ``make handoff`` builds both levels
 from a clean checkout and gathers what the chip needs in ``build/handoff``.
-Figures below come from run 55, the run of release 1.1 (runs/release.rst),
-unless another run is named.
+The hand-off is release 1.2, release 1.1 with a metal-only grid ECO at
+both levels. Figures below come from run 57, its clean run, on the ECO'd
+levels (runs/release.rst), unless another run is named.
 
 Hand-off files
 --------------
@@ -46,6 +47,10 @@ Power
 
 M8 and M9 carry only power. Both are 2 um straps at 10 um per rail, M8
 horizontal and M9 vertical, and the M9 straps are the block's supply pins.
+A 1 um M8 strap lies in every 3 um gap of the M8 mesh, on the net of the
+strap below it, and stops 0.4 um short of the top's M7 clock wires. Each
+tile's M6 supply pins include two short segments along its north edge, over
+the index input buffers, on which the top's M7 straps land.
 The grid was sized for bumps on a fixed 50 um array with centres at
 (25 + 50i, 25 + 50j) um from the block's lower-left corner, VDD where i + j
 is even and VSS where it is odd, each a 20 um square pad that feeds the M9
@@ -53,9 +58,9 @@ straps it crosses. ``lut_engine_bumps.toml`` lists those feed points, which
 sign-off used.
 
 At the virus run's power of 222.3 mW (TT, sign-off), the static drop is
-1.42% on VDD and 1.36% on VSS within the top, and 1.64% at worst for a tile
+1.33% on VDD and 1.27% on VSS within the top, and 1.35% at worst for a tile
 instance at 1.25 times that power, the tile's own drop included (tile 2,
-VSS, ``make ir_maps``, runs/ir_maps.rst). The chip's share of the 3% budget starts at the
+VSS, ``make ir_maps ECO=grid_eco``, runs/ir_maps.rst). The chip's share of the 3% budget starts at the
 bumps, so a bump array other than the one above needs a new drop run.
 
 Clocks and modes
@@ -64,9 +69,9 @@ Clocks and modes
 ============  =========  ================================================  ==============================
 clock         period     reaches                                           mean arrival at port registers
 ============  =========  ================================================  ==============================
-``clk``       709 ps     core and the eight tiles, when test_mode = 0      492.4 ps SS, 374.8 TT, 307.7 FF
-``apb_clk``   5.0 ns     APB registers and the crossing, test_mode = 0     145.6 ps SS, 101.8 TT, 77.6 FF
-``scan_clk``  10.0 ns    both trees, when test_mode = 1                    515.2 ps SS, 391.6 TT, 320.7 FF
+``clk``       709 ps     core and the eight tiles, when test_mode = 0      489.8 ps SS, 374.6 TT, 309.0 FF
+``apb_clk``   5.0 ns     APB registers and the crossing, test_mode = 0     139.3 ps SS, 97.6 TT, 74.2 FF
+``scan_clk``  10.0 ns    both trees, when test_mode = 1                    509.0 ps SS, 388.0 TT, 318.8 FF
 ============  =========  ================================================  ==============================
 
 The arrivals are sign-off's, from the clock pin to the mean of the port
@@ -84,9 +89,9 @@ Flat timing
 For timing across the block's edge and inside it, read ``lut_engine.v`` and
 ``lut_tile.v`` together, with ``lut_tile.spef`` for each tile instance and
 ``lut_engine.spef`` for the top, as ``make flat_timing`` does. Flat, setup
-holds by 10.8 ps at SS and hold by 7.5 ps at FF, the paths across the tile
-pins hold by 35.7 ps at FF, and the skew across the hierarchy is 41.9 ps at
-SS. The boundary clock skew is 10.4 ps at SS and 14.7 ps at FF against the
+holds by 10.6 ps at SS and hold by 7.5 ps at FF, the paths across the tile
+pins hold by 35.7 ps at FF, and the skew across the hierarchy is 41.6 ps at
+SS. The boundary clock skew is 10.4 ps at SS and 14.8 ps at FF against the
 plan's 20 ps, and no tile pin net carries more than two hold buffers.
 
 The tile's own timing views count on the top's side of each crossing that
@@ -154,6 +159,6 @@ Open items
 
 The block passes sign-off at both levels and every own check, with nothing
 pending. The top's placement gate with ideal clocks was missed at two other
-placement seeds on the release 1.0 flow and not tried on this one
-(runs/top_seeds.rst), and the tile's drop peak at its index input buffers
-was left without a strap (runs/ir_maps.rst). Neither fails a check.
+placement seeds on the release 1.0 flow and not tried on a later one
+(runs/top_seeds.rst), and the per-instance drop takes the top's part at one
+node per tile (above). Neither fails a check.
