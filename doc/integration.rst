@@ -158,7 +158,8 @@ Open items
 ----------
 
 The block passes sign-off at both levels and every own check, with nothing
-pending. The top's placement gate with ideal clocks was missed at two other
-placement seeds on the release 1.0 flow and not tried on a later one
-(runs/top_seeds.rst), and the per-instance drop takes the top's part at one
-node per tile (above). Neither fails a check.
+pending. The top closes at its committed placement seed only: two other
+seeds miss sign-off setup by about 26 ps on the drain credit path across
+the tile row (runs/top_seeds.rst), which matters only if the top is placed
+again. The per-instance drop takes the top's part at one node per tile
+(above). Neither fails a check on the delivered layout.

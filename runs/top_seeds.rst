@@ -49,3 +49,58 @@ and none was made. The placement gate still misses at seeds 2 and 3 (−81.0
 and −50.1 ps), and routed closure there comes from the tree stage, the
 matching and the routed ECO. The committed seed stays 1. The weak-driver rule
 of the ECO is the place to start if a later placement misses like run 44s3.
+
+Seeds on the release 1.1 flow (runs 58 and 59)
+----------------------------------------------
+
+Release 1.1 changed the top's tree stage (branch matching with SLVT delay
+chains, flavour trims) and the routed ECO after runs 47 and 48, so we ran
+seeds 2 and 3 again on the flow of release 1.1, which release 1.2 starts
+from. Each ran in a copy of commit 276f07f with ``placement_seed`` changed
+and the tile of run 57 copied in, at 4 threads, through ``make top_timing``
+and ``make gds LEVEL=lut_engine``, and then ``signoff run
+signoff/lut_engine.toml --only timing`` with its own ``--out``.
+
+===============================  ===========  ===========  ===========
+figure                           run 57       run 58       run 59
+===============================  ===========  ===========  ===========
+seed                             1            2            3
+placement gate, ideal clocks SS  +22.6        +14.4        −86.6
+flow, setup SS after the ECO     +26.5        −15.8        +8.1
+flow, hold FF after the ECO      +3.1         +3.6         +4.2
+sign-off setup, func SS          +24.6        −27.6        −25.6
+sign-off hold, func FF           +9.5         +8.8         +7.5
+sign-off slew, pins over         0            2            1
+===============================  ===========  ===========  ===========
+
+Both other seeds now miss sign-off, each on one setup endpoint and on the
+slew of one or two pins:
+
+::
+
+    fail setup/func/SS: -0.027648 ns (at least 0), u_drain_collect.cursor_slot[0]$_DFFE_PP_/QN
+         to u_seq_ctrl.credit[1]$_DFF_P_/D; 1 of 19265 endpoints miss            (seed 2)
+    fail slew/func/SS: 2 pins over; worst remap25078/B 0.4041 ns (at most 0.32)   (seed 2)
+    fail setup/func/SS: -0.025596 ns (at least 0), u_drain_collect.cursor_slot[1]$_DFFE_PP_/QN
+         to u_seq_ctrl.credit[7]$_DFF_P_/D; 1 of 19265 endpoints miss            (seed 3)
+    fail slew/func/SS: 1 pins over; worst eco_receiver35479/A 0.3518 ns (at most 0.32)   (seed 3)
+
+Both paths are the drain credits, from the drain collector in the south band
+to the sequencer in the north band, across the tile row. Since release 1.1
+the south band's branch is matched to the drain port registers, so the
+launch clock arrives about 68 ps after the north band's capture clock on
+this path (0.522 against 0.454 ns at seed 2). At seed 2 the crossing wire
+reaches its receiver at 0.40 ns of slew, and the flow read the path at
+−15.8 ps itself, so CI would have failed it. At seed 3 a NOR2x1 drives 30 fF
+of that wire into the ECO's receiver (0.32 ns of slew), which the ECO's
+weak-driver rule left alone because the flow read the path at +8.1 ps.
+These are the faults of runs 44s3 and 46 again, on the one path that the
+matching made tighter. The placement gate no longer predicts the result:
+seed 2 passed it and missed at sign-off.
+
+The committed seed stays 1, and release 1.2 keeps its layout. A later
+placement of the top needs the drain credits retimed across the row (a
+register stage in the north band, with the credit count checked for the
+added cycle) or
+the ECO's weak-driver and wide-route rules applied to every net that
+crosses the tile row, whatever its slack. Neither has been tried.
