@@ -157,16 +157,16 @@ BUSY falls, and JOBS_DONE increments, on the edge at which the job's last result
 Throughput and drain stall
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A final beat (last K-step, last plane) of a block may write a drain slot only after the previous block's result for that slot has been read from all eight tiles, and the result port takes one beat per cycle, so a block takes at least 64 cycles. When 8·K·B < max(ROWS + 59, 64) this holds back each block after the first. With ``act_valid``, ``idx_valid`` and ``res_ready`` at 1 in every cycle from START on:
+A final beat (last K-step, last plane) of a block may write a drain slot only after the previous block's result for that slot has been read from all eight tiles, and the result port takes one beat per cycle, so a block takes at least 64 cycles. When 8·K·B < max(ROWS + 60, 64) this holds back each block after the first. With ``act_valid``, ``idx_valid`` and ``res_ready`` at 1 in every cycle from START on:
 
 - each block's 64 result beats are taken on 64 consecutive edges,
-- the first result beats of consecutive blocks are max(8·K·B, ROWS + 59, 64) edges apart, which is a stall of S = max(0, max(ROWS + 59, 64) − 8·K·B) cycles per block,
+- the first result beats of consecutive blocks are max(8·K·B, ROWS + 60, 64) edges apart, which is a stall of S = max(0, max(ROWS + 60, 64) − 8·K·B) cycles per block,
 - at ROWS = 10 there is no stall when K·B ≥ 9, and ``idx_ready`` then stays 1 from the job's first taken index beat to its last.
 
 =====  ============
 K·B    S at ROWS 10
 =====  ============
-8      5
+8      6
 9, 10  0
 =====  ============
 

@@ -99,25 +99,25 @@ Throughput and drain overlap
 
 With every source valid, the engine fires one index beat per cycle with no bubble at K-step boundaries, for any B. The only stall comes from the drain.
 
-A final beat (k = K−1, b = B−1) of slot j writes drain slot j of every tile, so it must wait until the previous block's slot j has been popped from all eight tiles. ``drain_collect`` pops in the order tile 0 slots 0..7, tile 1, up to tile 7, one pop per cycle. Slot j becomes poppable at F + ROWS + 2, one cycle after the earliest pop that would read the new entry. ``credit[j]`` returns in the cycle after tile 7's pop of slot j.
+A final beat (k = K−1, b = B−1) of slot j writes drain slot j of every tile, so it must wait until the previous block's slot j has been popped from all eight tiles. ``drain_collect`` pops in the order tile 0 slots 0..7, tile 1, up to tile 7, one pop per cycle. Slot j becomes poppable at F + ROWS + 2, one cycle after the earliest pop that would read the new entry. The drain collector registers the credit of tile 7's pop of slot j, because the credits cross the tile row to the sequencer, and ``credit[j]`` returns two cycles after that pop.
 
 Let F0 be the fire cycle of slot 0's final beat in block n. With the sink always ready:
 
 - tile t, slot j of block n is popped at F0 + ROWS + 2 + 8t + j,
-- tile 7's pop of slot j is at F0 + ROWS + 58 + j, so credit[j] returns at F0 + ROWS + 59 + j,
+- tile 7's pop of slot j is at F0 + ROWS + 58 + j, so credit[j] returns at F0 + ROWS + 60 + j,
 - block n+1's final beat of slot j would otherwise fire at F0 + 8·K·B + j.
 
 The result port also takes one beat per cycle, so a block takes at least 64 cycles. Block n+1's final beats are therefore delayed by
 
-    S = max(0, max(ROWS + 59, 64) − 8·K·B) cycles per block,
+    S = max(0, max(ROWS + 60, 64) − 8·K·B) cycles per block,
 
-and a block takes max(8·K·B, ROWS + 59, 64) cycles. The 64-cycle term matters only at ROWS = 4, where it takes over from the third block on. At ROWS = 10 there is no stall when K·B ≥ 9, and K·B = 8 gives S = 5.
+and a block takes max(8·K·B, ROWS + 60, 64) cycles. The 64-cycle term reaches ROWS + 60 only at ROWS = 4. At ROWS = 10 there is no stall when K·B ≥ 9, and K·B = 8 gives S = 6. The registered credit costs one cycle at K·B = 8 and none at 9 or more, so the ``sustained`` and ``virus`` workloads keep 100%.
 
 ===  =====  ======  =========================  ==========================
 K·B  S (8)  S (10)  index beats per cycle (8)  index beats per cycle (10)
 ===  =====  ======  =========================  ==========================
-1    59     61      11%                        11%
-8    3      5       95%                        92%
+1    60     62      11%                        11%
+8    4      6       94%                        91%
 9    0      0       100%                       100%
 ===  =====  ======  =========================  ==========================
 

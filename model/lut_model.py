@@ -247,11 +247,12 @@ def act_beats_from_values(activations):
 # THROUGHPUT
 
 POPPABLE_AFTER = 2    # slot poppable from F + ROWS + 2
+CREDIT_AFTER = 2      # credit back two cycles after tile 7's pop
 
 
 def drain_stall(rows, ksteps, planes):
-    # One pop a cycle bounds a block to 64 cycles, which only binds below ROWS 6.
-    return max(0, max(rows + 59, BEATS_PER_BLOCK) - 8 * ksteps * planes)
+    # One pop a cycle bounds a block to 64 cycles, which ROWS + 60 only reaches at ROWS 4.
+    return max(0, max(rows + 60, BEATS_PER_BLOCK) - 8 * ksteps * planes)
 
 
 def block_period(rows, ksteps, planes):
@@ -290,6 +291,6 @@ def schedule(rows, planes, ksteps, blocks):
                 block_pops.append(pop)
                 last_pop = pop
                 if tile == TILES - 1:
-                    credit_cycle[slot] = pop + 1
+                    credit_cycle[slot] = pop + CREDIT_AFTER
         pops.append(block_pops)
     return fires, pops

@@ -255,15 +255,15 @@ def test_job_checks():
 # THROUGHPUT
 
 @pytest.mark.parametrize("rows, ksteps, planes, stall", [
-    (8, 8, 1, 3), (8, 9, 1, 0), (8, 4, 2, 3), (8, 2, 4, 3), (8, 1, 1, 59),
-    (10, 8, 1, 5), (10, 9, 1, 0), (10, 10, 1, 0), (10, 3, 3, 0), (10, 1, 1, 61),
+    (8, 8, 1, 4), (8, 9, 1, 0), (8, 4, 2, 4), (8, 2, 4, 4), (8, 1, 1, 60),
+    (10, 8, 1, 6), (10, 9, 1, 0), (10, 10, 1, 0), (10, 3, 3, 0), (10, 1, 1, 62),
 ])
 def test_stall_formula(rows, ksteps, planes, stall):
     assert model.drain_stall(rows, ksteps, planes) == stall
-    assert model.drain_stall(rows, ksteps, planes) == max(0, rows + 59 - 8 * ksteps * planes)
+    assert model.drain_stall(rows, ksteps, planes) == max(0, rows + 60 - 8 * ksteps * planes)
 
 
-@pytest.mark.parametrize("rows", [6, 8, 10])
+@pytest.mark.parametrize("rows", [4, 6, 8, 10])
 @pytest.mark.parametrize("ksteps, planes", [(1, 1), (2, 1), (8, 1), (4, 2), (2, 4), (9, 1), (5, 2), (10, 1), (3, 4)])
 def test_schedule_matches_stall(rows, ksteps, planes):
     blocks = 5
@@ -288,8 +288,8 @@ def test_throughput_threshold():
         assert model.steady_throughput_pct(rows, 9, 1) == 100
         assert model.steady_throughput_pct(rows, 16, 1) == 100
         assert model.steady_throughput_pct(rows, 32, 2) == 100
-    assert model.steady_throughput_pct(10, 8, 1) == 100 * 64 // 69
-    assert model.steady_throughput_pct(8, 8, 1) == 100 * 64 // 67
+    assert model.steady_throughput_pct(10, 8, 1) == 100 * 64 // 70
+    assert model.steady_throughput_pct(8, 8, 1) == 100 * 64 // 68
 
 
 # VECTOR FILES

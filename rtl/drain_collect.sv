@@ -29,8 +29,7 @@ module drain_collect #(
   logic                        pops_done;
   logic [2:0]                  cursor_tile;
   logic [2:0]                  cursor_slot;
-  logic [15:0]                 blocks_left;
-  logic                        block_last;
+  logic [15:0]                 blocks_left;     // blocks not yet fully popped, this one included
   logic [3:0]                  reserved;        // pops issued whose beat has not left the FIFO
   logic                        pop;
   logic                        job_end;
@@ -93,14 +92,12 @@ module drain_collect #(
       cursor_tile <= '0;
       cursor_slot <= '0;
       blocks_left <= '0;
-      block_last  <= 1'b0;
     end else if (start) begin
       active      <= 1'b1;
       pops_done   <= 1'b0;
       cursor_tile <= '0;
       cursor_slot <= '0;
-      blocks_left <= cfg_blocks - 16'd1;
-      block_last  <= cfg_blocks == 16'd1;
+      blocks_left <= cfg_blocks;
     end else begin
       if (pop) begin
         cursor_slot <= cursor_slot + 3'd1;
@@ -108,8 +105,7 @@ module drain_collect #(
           cursor_tile <= cursor_tile + 3'd1;
           if (cursor_tile == 3'd7) begin
             blocks_left <= blocks_left - 16'd1;
-            block_last  <= blocks_left == 16'd1;
-            pops_done   <= block_last;
+            pops_done   <= blocks_left == 16'd1;
           end
         end
       end
@@ -119,8 +115,18 @@ module drain_collect #(
     end
   end
 
-  for (genvar j = 0; j < 8; j++) begin : g_credit
-    assign credit_return[j] = pop & (cursor_tile == 3'd7) & (cursor_slot == 3'(j));
+  // DRAIN CREDITS
+
+  // The credits cross the tile row to the sequencer, so they leave from a
+  // register here and arrive one cycle after tile 7's pop.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_return <= '0;
+    end else begin
+      for (int j = 0; j < 8; j++) begin
+        credit_return[j] <= pop & (cursor_tile == 3'd7) & (cursor_slot == 3'(j));
+      end
+    end
   end
 
   // TILE POP AND CAPTURE REGISTERS

@@ -268,7 +268,7 @@ module lut_engine #(
     .scan_en       (scan_en),
     .start         (start),
     .cfg_blocks    (cfg_blocks),
-    .final_valid   (tile_valid & tile_last),
+    .final_valid   (tile_last),
     .final_slot    (tile_slot),
     .drn_pop       (drn_pop),
     .drn_valid     (drn_valid),

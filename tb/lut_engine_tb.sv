@@ -10,7 +10,7 @@ module lut_engine_tb;
   localparam int IDX_WIDTH = 16 * ROWS * TILES;
   localparam int ACT_PER_KSTEP = ROWS / 2;
   localparam int BLOCK_RESULTS = TILES * SLOTS;
-  localparam int DRAIN_SPAN = (ROWS + 59 > BLOCK_RESULTS) ? ROWS + 59 : BLOCK_RESULTS;
+  localparam int DRAIN_SPAN = (ROWS + 60 > BLOCK_RESULTS) ? ROWS + 60 : BLOCK_RESULTS;
 
   // REGISTER MAP
   localparam logic [11:0] CTRL = 12'h000;
@@ -1393,6 +1393,9 @@ module lut_engine_tb;
     // A block count past eight bits, at the shortest block
     run_job(1, 1, 130);
     check_result_timing(1, 1, 130);
+
+    // A lost credit of the last block shows only as a stall of the next job
+    run_job(1, 1, 1);
   endtask
 
   // TEST: APB
