@@ -269,6 +269,67 @@ bumps (VDD, VSS)       40 (20, 20), 10 columns by 4 rows, centres 25 to 475 and 
 
 At 475.254 um, the width without the move, the east edge would stand 0.25 um past a bump centre line, so the pads of the last column would straddle it. The height clears the bumps as it is (the north edge is 28 um past the last row of centres). The bands are sized for their wiring (the index wires that turn down into the slices, the table bus, the drain OR chain) rather than for their cells, which fill 17% of the band rows before the scan swap. The first floorplan (runs/ir_grid_study.rst) used the earlier tile estimate of 56 × 168 um and gave 489.728 × 214.650 um. These figures replace it.
 
+Crossings of the tile row
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every net between the north and south bands crosses the tile row, 160.92 um from the south band's top row to the north band's lowest, where the top has no rows and no cell can stand. ``make crossings LEVEL=lut_engine`` lists each such net of a saved stage with its driver, its far loads, its length, the worst path through it at SS (setup) and FF (hold) and the slew at its far end. On the routed layout of release 1.2 (run 57) 223 nets crossed:
+
+=============  =====  ============================================  ====================================  ====  ==========  ========  =======
+signal         from   launched by                                   captured by                           nets  longest um  setup SS  hold FF
+=============  =====  ============================================  ====================================  ====  ==========  ========  =======
+drain credits  south  pop decode (cursor, poppable, reserved)       ``u_seq_ctrl.credit``                 10    191.2       70.3      90.1
+job end        south  ``u_drain_collect.job_done``                  busy and JOBS_DONE in ``u_apb_regs``  1     173.5       185.1     131.1
+start          north  ``u_apb_regs.start``                          drain collector counters              12    178.9       88.5      113.1
+block count    north  ``u_apb_regs.cfg_blocks``                     ``blocks_left`` through a decrement   9     178.6       113.0     94.1
+final beat     north  ``tile_valid``, ``tile_last``, ``tile_slot``  ``written_valid``, ``written_slot``   5     180.2       275.8     96.1
+core reset     north  ``u_core_reset.u_sync.q``                     drain collector, ``res_valid``        16    260.4       81.2      77.3
+scan enable    north  port ``scan_en``                              south band scan flops, clock gates    104   232.0       shift     302.4
+scan chains    both   tile ``scan_out``, top scan flops             tile ``scan_in``, top scan flops      64    177.2       116.7     127.0
+detours        south  ``reserved``, ``cursor_tile``                 ``drn_pop``                           2     261.2       118.1     118.0
+=============  =====  ============================================  ====================================  ====  ==========  ========  =======
+
+Slack is in ps from the flow's extraction of run 57 with the tree as built. Repair had split most of these nets into chains of buffers that stood in one band or the other, so one signal crossed the row up to three times (the credits, the scan enable), and nothing but the routed ECO's near-failing rules watched their slew. The credits were decoded from the pop in the south band and captured in the north band in the same cycle, and they missed sign-off setup at placement seeds 2 and 3 (runs/top_seeds.rst).
+
+From release 1.3 every crossing runs register to register, with one planted span between:
+
+- The drain collector registers the credits, so they leave a register in the south band (Throughput and drain overlap above). Its block counter loads the configured count as it is, and the final-beat flag is the sequencer's ``tile_last`` register alone, so no logic is left between the bands on any path of the data flow.
+- Before the span is planted, the buffers that placement's repair put on a crossing net are taken out, a gate on a crossing goes to the band of the registers that it feeds (or, where these lie in both bands, of those that feed it), and a gate whose loads lie in both bands, such as a term that synthesis shared between the sequencer and the drain collector, is copied into the far band for its far loads. At release 1.3's first placement this took 396 buffers out, moved 3 gates and copied 13.
+- Every net that then leaves a register, a tile pin or a port (or the inverter after a register's QN output) for the far band gets a driver at the edge of its own band and a receiver at the edge of the far band, both over the channel or outer margin nearest the run from the driver to its far loads. The receiver takes every far load and the driver takes only the receiver, so the span carries one wire. Both cells and the span are kept from repair and fixed once legalized (``flow/lut_engine/crossings.tcl``).
+- Repair during placement holds every functional crossing to the period less the 120 ps of skew allowed across the hierarchy, since ideal clocks see the two bands together and their trees are matched only to the tiles.
+
+Three kinds of crossing keep a gate at the capturing end, and each gate is the capturing register's own:
+
+- The core reset reaches each south band register through that register's synchronous reset gate, and ``res_valid`` through the port's reset gate, which the reset rules require (doc/interface.rst, Resets).
+- ``start`` reaches the drain collector's counters through their load selects.
+- ``scan_en`` comes from a port and reaches the south band through buffers only, because a registered copy would stop the gated clocks in mid-shift (Scan above). It is timed in shift alone, at 10 ns.
+
+The scan chains cross from each tile's ``scan_out`` on the south edge to the next tile's ``scan_in`` on the north edge, and from the last tiles to the top's scan segments. They are register to register and are timed in shift, at 10 ns.
+
+Span sizing
+^^^^^^^^^^^
+
+A span is the crossing's whole length, since no repeater can stand between the bands. Over the tiles the top routes on M7 alone, whose wire has 12.5 Ω and 0.147 fF per um, the least RC of the signal layers. Counting a distributed wire's 10 to 90% edge as 1.1·r·c·L² and the driver's as the slope of its output transition against load (1.06 ps/fF for BUFx12f LVT at SS), the slew at the receiver is about
+
+    s(L) = 12 ps + 1.06·(0.147·L + 1.2) ps + 2.02·10⁻³·L² ps  (L in um).
+
+It reaches the 0.32 ns limit at 353 um on M7, 266 um on M5 and 209 um at the placement estimate's average layer (32.3 Ω and 0.173 fF per um). The longest crossing, from a driver at one channel to a receiver above another, is about 190 um (s ≈ 116 ps on M7), so one span on a BUFx12f serves on any layer the router chooses, with a BUFx6f receiver for the far loads. Delay-optimal repeaters would stand every 60 to 70 um, but the span's own delay of about 45 ps on M7 costs little against crossings that keep 120 ps of slack.
+
+Placement gate
+^^^^^^^^^^^^^^
+
+``make top_timing`` reads the placed layout and decides whether it goes on to the clock tree. Run 58 passed the gate as it was (WNS no worse than −35 ps at ideal clocks) and missed sign-off setup by 27.6 ps, because the gate left out three things:
+
+- the bands' clock arrivals. The two bands' trees are matched to the tiles, not to each other, and at seed 2 the credit's launching register saw the clock 68 ps after its capturing one,
+- the crossing wires as routed. The placement estimate prices every wire at the average layer's resistance, 2.6 times M7's, so it can neither read a span's slew nor its delay,
+- crossings left to the routed ECO, whose rules act only on paths within 40 ps of failing.
+
+The gate now passes a placement only when all of these hold:
+
+- WNS at ideal clocks on the placement estimate no worse than −35 ps (the budget table below),
+- no crossing that is not a planted span,
+- every path through a span, on a global route of the placement and with ``scan_en`` and ``test_mode`` at 0 as in sign-off's function mode, keeps at least 120 ps of setup slack, the skew allowed across the hierarchy. A path from or to a data port keeps at least 35.5 ps, the port skew within which sign-off holds its registers to the mean clock that the port's budget counts from (the core reset to ``res_valid``, for one),
+- the slew at every span's far end on that global route within the 0.32 ns limit less 20%, the margin by which sign-off's extraction read nets slower than the global route estimate (flow/lut_engine/global_route.tcl).
+
 Power grid and IR drop
 ----------------------
 

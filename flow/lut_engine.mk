@@ -25,7 +25,7 @@ BLOCK_GDS := $(TILE_BUILD)/lut_tile.gds
 # do the band procedures, the corners and the clock matching that several of
 # the top's stages share.
 LAYOUT_INPUTS += $(TILE_LEF) $(TILE_LIB) $(TILE_LIB_FAST) $(TILE_PORT_CLOCK) $(TILE_PORT_CLOCK_FAST) flow/lut_engine/bands.tcl flow/lut_engine/broadcast.tcl flow/lut_engine/corners.tcl \
-	flow/lut_engine/clock_match.tcl $(REPAIR_HOOK)
+	flow/lut_engine/clock_match.tcl flow/lut_engine/crossings.tcl $(REPAIR_HOOK)
 
 $(BUILD_DIR)/floorplan.stamp: $(TILE_LEF)
 
@@ -60,6 +60,18 @@ $(BUILD_DIR)/reports/top_timing.txt: $(BUILD_DIR)/top_timing.stamp
 	@sed -n '1,/^$$/p' $@
 
 top_timing: $(BUILD_DIR)/reports/top_timing.txt
+
+# CROSSINGS OF THE TILE ROW
+
+# Every net between the bands at a saved stage, with its worst paths at SS
+# and FF and the slew at its far end.
+.PHONY: crossings
+STAGE ?= route_eco
+export STAGE
+
+crossings: $(BUILD_DIR)/$(STAGE).odb
+	$(call run_layout,flow/lut_engine/crossing_report.tcl,$(LOG_DIR)/crossings_$(STAGE).log)
+	@tail -1 $(BUILD_DIR)/reports/crossings_$(STAGE).txt
 
 # SIGN-OFF POWER SOURCES
 

@@ -51,6 +51,9 @@ set scan_column_width 2.0                  ;# um, columns of the serpentine in e
 set placement_density 0.60
 set placement_seed 1
 set broadcast_buffer BUFx6f_ASAP7_75t_L   ;# trunk buffer above each tile, one tile pitch apart
+set crossing_driver BUFx12f_ASAP7_75t_L   ;# drives one span across the tile row
+set crossing_receiver BUFx6f_ASAP7_75t_L  ;# takes the span's far end and the far loads
+set crossing_skew 120                     ;# ps, the bands' clocks may differ by the skew across the hierarchy
 
 # CLOCK TREE
 

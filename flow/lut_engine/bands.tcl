@@ -4,7 +4,8 @@
 # regions also settle between loads in both bands and pay twice for the
 # climb. Each such cell goes to the edge of the band where most of the pins
 # that it connects to lie, unless it stands in that band already. Buffers
-# and inverters count as wire, so a repeater chain follows its two ends.
+# and inverters count as wire, so a repeater chain follows its two ends,
+# unless they are kept, as the planted crossings are.
 proc is_repeater {inst} {
     return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
 }
@@ -23,7 +24,7 @@ proc far_pins {net from seen_name} {
         if {$inst eq $from} {
             continue
         }
-        if {[is_repeater $inst] && ![$inst isFixed]} {
+        if {[is_repeater $inst] && ![$inst isFixed] && ![$inst isDoNotTouch]} {
             set through [expr {[$iterm isOutputSignal] ? "A" : "Y"}]
             set next [[$inst findITerm $through] getNet]
             if {$next ne "NULL"} {

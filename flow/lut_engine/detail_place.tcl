@@ -3,16 +3,52 @@ source flow/setup.tcl
 open_stage scan_stitch
 source flow/lut_engine/bands.tcl
 source flow/lut_engine/broadcast.tcl
+source flow/lut_engine/clock_match.tcl
+source flow/lut_engine/crossings.tcl
 
 # BROADCAST TRUNKS
 
 build_broadcast_trunks $broadcast_buffer
 
-# PORT BUFFERS AND ELECTRICAL REPAIR
+# PORT BUFFERS
+
+buffer_ports -inputs -outputs
+
+# CROSSINGS OF THE TILE ROW
+
+for {set round 0} {$round < 5} {incr round} {
+    set dissolved [dissolve_crossing_buffers]
+    set moved [move_crossing_gates]
+    set cloned [clone_crossing_gates]
+    puts "took $dissolved buffers off crossings of the tile row, moved $moved gates into the band of their registers, copied $cloned gates into the far band"
+    if {$dissolved + $moved + $cloned == 0} {
+        break
+    }
+}
+set crossings [plant_crossings $crossing_driver $crossing_receiver]
+puts "planted [llength $crossings] crossings of the tile row"
+foreach crossing $crossings {
+    foreach name [lrange $crossing 1 2] {
+        dict set settled_cells $name 1
+    }
+}
+
+# Ideal clocks see the bands together, but their trees may come apart by as
+# much as the skew allowed across the hierarchy. Repair in this stage holds
+# every functional crossing to the period less that skew. The setting lives
+# in this session only, and the stages after it time the crossings against
+# their clocks as built.
+set crossing_budget [expr {[get_property [get_clocks clk] period] - $crossing_skew}]
+foreach crossing $crossings {
+    if {![lindex $crossing 4]} {
+        set_max_delay $crossing_budget -through [get_nets [lindex $crossing 3]]
+    }
+}
+
+# ELECTRICAL REPAIR
 
 # Repair also builds the scan enable tree, which reaches every scan flop,
 # clock gate and tile.
-buffer_ports -inputs -outputs
 estimate_parasitics -placement
 repair_design
 
@@ -21,6 +57,7 @@ repair_design
 move_into_bands
 join_regions
 detailed_placement
+fix_crossings $crossings
 
 # TIMING REPAIR
 
