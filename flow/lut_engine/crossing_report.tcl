@@ -7,12 +7,15 @@ source flow/lut_engine/crossings.tcl
 set stage $::env(STAGE)
 set clock_tree_built 1
 open_stage $stage
-# Extracted routes with the tree as built, or placement with ideal clocks
+# Extracted routes or the placement estimate, and the tree as built once
+# there is one
 if {[file exists $build/$stage.spef]} {
     read_spef $build/$stage.spef
-    set_propagated_clock [all_clocks]
 } else {
     estimate_parasitics -placement
+}
+if {[llength [get_cells -quiet clock_trunk*]]} {
+    set_propagated_clock [all_clocks]
 }
 
 set block [ord::get_db_block]
