@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding came with a failing case and was checked against the plan, which was then fixed. Rows R1 to R10 come from the review of the first plan. Rows S1 to S5 come from a second review, of the revised plan. Rows T1 to T6 come from a review of the tile's port budgets and the top's floorplan as built, which were added to the plan later. Rows G1 to G5 come from a review of the grid ECO of release 1.2 (plan, grid ECO), given the requirements and the changed plan alone.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding came with a failing case and was checked against the plan, which was then fixed. Rows R1 to R10 come from the review of the first plan. Rows S1 to S5 come from a second review, of the revised plan. Rows T1 to T6 come from a review of the tile's port budgets and the top's floorplan as built, which were added to the plan later. Rows G1 to G5 come from a review of the grid ECO of release 1.2 (plan, grid ECO), given the requirements and the changed plan alone. Rows C1 to C5 come from a review of release 1.3's change, the registered drain credits and the planted crossings of the tile row, given the requirements, the changed plan, the interface specification and the RTL change, with the routed top of seed 1 to read hold from.
 
 .. list-table::
    :header-rows: 1
@@ -142,5 +142,30 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - Plan says that signal pins stay and that the ECO writes the tile's views again. The top's ECO reads the ECO'd tile's views and lands on the new pin shapes.
      - Sign-off's frozen check (pins and pin order unchanged) and the top's ECO configuration, whose macro is the ECO'd tile.
+   * - C1
+     - The placement gate can pass a placement that fails sign-off. Its 120 ps crossing margin covers the skew between the bands but not the 5% derate on their unshared clock paths (about 22 ps on 436 ps) nor what the routes move. A crossing read at 125 ps with the bands 100 to 120 ps apart, which the skew limit allows, ends 20 to 30 ps negative, the size of the misses at seeds 2 and 3 of release 1.2.
+     - medium
+     - None in release 1.3. A margin of about 145 ps would have failed seed 1, which closed, and a check of the crossings on the clock tree stage read −53.4 ps at seed 2 on detours that the later stages remove, so neither predicts better on the three seeds. The weakness is listed in the plan (Placement gate) and the README, with the figures: as built, the worst register-to-register crossing gave up about 71 ps of its 120 (seed 2).
+     - Seeds 1 to 3 through the gate, the routed ECO and sign-off's timing (runs/top_seeds.rst, runs 60 to 62): all three pass the gate and close.
+   * - C2
+     - The span sizing gave a longest span of about 190 um from a driver at one channel to a receiver at another, and a span delay of about 45 ps. The script puts both cells over one channel, the routed spans are 161.9 to 172.7 um, and a span takes 94 to 108 ps from driver input to receiver output at SS.
+     - low
+     - Plan restated with the routed lengths, slews and delays.
+     - ``make crossings STAGE=route_eco`` at each seed.
+   * - C3
+     - The plan gave the gate's slew limit as 0.32 ns less 20% (256 ps), the script divides by 1.2 (266.7 ps), and on the spans the global route read 204.7 ps where extraction gave at most 113 ps.
+     - low
+     - Plan states the script's limit and that on the spans the global route is the pessimistic estimate.
+     - ``make top_timing`` against ``make crossings STAGE=route_eco`` (runs/top_seeds.rst).
+   * - C4
+     - Hold was left out of the crossing plan. At FF the south band's registers see the clock 50 to 68 ps after the north band's, and the north-to-south crossings hold only by their launch delay and the span, which repair cannot lengthen.
+     - low
+     - Plan gives the hold argument and the margins as built (64.3 ps worst over three seeds).
+     - Sign-off hold at FF in both modes at each seed, ``make crossings STAGE=route_eco``.
+   * - C5
+     - BUSY falls two core edges after the last result beat is taken, not on that edge as the interface specification said (``job_end`` waits for the output register to empty, then ``job_done`` and BUSY are registered), and a START in those two cycles ends with PSLVERR. This predates release 1.3.
+     - low
+     - Specification corrected to the RTL (Completion). The RTL is unchanged.
+     - Not covered by a test: the bench sees BUSY only through STATUS reads on ``apb_clk``, which cannot place it to one core edge. Listed.
 
 The bench runs at ROWS = 10. All twelve runs (``sustained``, ``virus``, ``planes``, ``stalls``, ``extremes``, ``drain_stall``, ``late_act``, ``apb``, ``reset_core``, ``reset_apb``, ``reset_both`` and ``scan_clock``) pass in the simulator and in the sign-off bench check. The model tests pass, and the vector files in tests/cases are generated at ROWS = 10.

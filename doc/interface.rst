@@ -152,7 +152,7 @@ The activation and index ports take only the current job's beats. Beats offered 
 Completion
 ~~~~~~~~~~
 
-BUSY falls, and JOBS_DONE increments, on the edge at which the job's last result beat is taken. A STATUS read returns BUSY and JOBS_DONE from one core cycle, so it shows either BUSY = 1 with the old count or BUSY = 0 with the new one.
+BUSY falls, and JOBS_DONE increments, two ``clk`` edges after the edge at which the job's last result beat is taken. Until then a START completes with PSLVERR like any other write during a job. A STATUS read returns BUSY and JOBS_DONE from one core cycle, so it shows either BUSY = 1 with the old count or BUSY = 0 with the new one.
 
 Throughput and drain stall
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -312,7 +312,9 @@ A span is the crossing's whole length, since no repeater can stand between the b
 
     s(L) = 12 ps + 1.06·(0.147·L + 1.2) ps + 2.02·10⁻³·L² ps  (L in um).
 
-It reaches the 0.32 ns limit at 353 um on M7, 266 um on M5 and 209 um at the placement estimate's average layer (32.3 Ω and 0.173 fF per um). The longest crossing, from a driver at one channel to a receiver above another, is about 190 um (s ≈ 116 ps on M7), so one span on a BUFx12f serves on any layer the router chooses, with a BUFx6f receiver for the far loads. Delay-optimal repeaters would stand every 60 to 70 um, but the span's own delay of about 45 ps on M7 costs little against crossings that keep 120 ps of slack.
+It reaches the 0.32 ns limit at 353 um on M7, 266 um on M5 and 209 um at the placement estimate's average layer (32.3 Ω and 0.173 fF per um). The driver and the receiver stand over the same channel, so a span is the distance between the band edges and whatever legalization adds. The routed spans of release 1.3's seeds are 161.9 to 172.7 um, with 60 to 116 ps of slew at the receiver (s ≈ 105 ps at 172 um on M7), so one span on a BUFx12f serves on any layer that the router chooses, with a BUFx6f receiver for the far loads. Delay-optimal repeaters would stand every 60 to 70 um, but no row is there. From the driver's input to the receiver's output a span takes 94 to 108 ps at SS, which the crossings' setup margins absorb.
+
+The same delay carries hold. As built, the south band's registers see the clock 50 to 68 ps after the north band's at FF (68 ps for the core reset, which leads its tile by 25 ps by design), and the north-to-south crossings hold by their launch delay and the span, 52 to 66 ps at FF. Their worst hold slack is 64.3 ps over the three seeds (``make crossings STAGE=route_eco``). The spans are kept from repair, so hold repair never lengthens them.
 
 Placement gate
 ^^^^^^^^^^^^^^
@@ -328,7 +330,9 @@ The gate now passes a placement only when all of these hold:
 - WNS at ideal clocks on the placement estimate no worse than −35 ps (the budget table below),
 - no crossing that is not a planted span,
 - every path through a span, on a global route of the placement and with ``scan_en`` and ``test_mode`` at 0 as in sign-off's function mode, keeps at least 120 ps of setup slack, the skew allowed across the hierarchy. A path from or to a data port keeps at least 35.5 ps, the port skew within which sign-off holds its registers to the mean clock that the port's budget counts from (the core reset to ``res_valid``, for one),
-- the slew at every span's far end on that global route within the 0.32 ns limit less 20%, the margin by which sign-off's extraction read nets slower than the global route estimate (flow/lut_engine/global_route.tcl).
+- the slew at every span's far end on that global route within the 0.32 ns limit divided by 1.2 (266.7 ps), since sign-off's extraction has read nets up to 20% slower than the global route estimate (flow/lut_engine/global_route.tcl). On the spans themselves the global route is the pessimistic one: 190.8 to 204.7 ps there against 104 to 116 ps extracted.
+
+The margin of 120 ps counts the skew between the bands but not the 5% derate on their unshared clock paths, about 22 ps on 436 ps (design review, C1). At seed 1 the bands stood 77 ps apart on the ``start`` crossing (36.8 ps after the reconvergence credit). At seed 2 the gate read every register-to-register crossing at 142 ps or more, and ``start`` to ``blocks_left[0]`` kept 71.1 ps on the routed layout, so that crossing gave up about 71 ps of the 120. A margin with the derate added (about 145 ps) would have failed seed 1, which closed at sign-off.
 
 Power grid and IR drop
 ----------------------

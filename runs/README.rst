@@ -52,6 +52,9 @@ run 57 (release 1.2)  lut_tile     ECO, sign-off    +16.3    0        +7.0 FF   
 run 57 (release 1.2)  lut_engine   ECO, sign-off    +24.6    0        +9.5 FF    0         0      5,718.5          release.rst
 run 58, seed 2        lut_engine   GDS, timing      −27.6    −27.6    +8.8 FF    0         0      n/a              top_seeds.rst
 run 59, seed 3        lut_engine   GDS, timing      −25.6    −25.6    +7.5 FF    0         0      n/a              top_seeds.rst
+run 60, seed 1        lut_engine   GDS, timing      +20.9    0        +7.5 FF    0         0      n/a              top_seeds.rst
+run 61, seed 2        lut_engine   GDS, timing      +27.7    0        +8.1 FF    0         0      n/a              top_seeds.rst
+run 62, seed 3        lut_engine   GDS, timing      +22.7    0        +8.3 FF    0         0      n/a              top_seeds.rst
 ====================  ===========  ===============  =======  =======  =========  ========  =====  ===============  ======================
 
 "(est)" marks the synthesis tool's own estimate with ideal clocks and no

@@ -104,3 +104,77 @@ register stage in the north band, with the credit count checked for the
 added cycle) or
 the ECO's weak-driver and wide-route rules applied to every net that
 crosses the tile row, whatever its slack. Neither has been tried.
+
+Seeds on the release 1.3 flow (runs 60 to 62)
+---------------------------------------------
+
+Release 1.3 registers the drain credits in the drain collector and plants
+every crossing of the tile row as one span between two kept buffers at the
+band edges, and its placement gate reads the crossings (doc/plan.rst,
+Crossings of the tile row). We ran seeds 1, 2 and 3 on that flow, each in a
+copy of the checkout with ``placement_seed`` set and the tile of run 57
+copied in, at 4 threads, through ``make top_timing`` and ``make gds
+LEVEL=lut_engine``, and timed each with ``signoff run
+signoff/lut_engine.toml --only timing`` and its own ``--out``. The copies
+held the layout scripts of commit a58c72d before their comments were
+finished, with the same commands. The gate and ``make crossings`` ran again
+on the saved stages with the scripts as committed.
+
+=========================================  ===========  ===========  ===========
+figure                                     run 60       run 61       run 62
+=========================================  ===========  ===========  ===========
+seed                                       1            2            3
+buffers out, gates moved, gates copied     396, 3, 13   457, 4, 23   392, 3, 16
+crossings planted, unplanted               98, 0        98, 0        98, 0
+gate: WNS at ideal clocks (−35)            −32.2        −24.3        −16.1
+gate: worst crossing setup (at least)      129.0 (120)  57.9 (35.5)  136.8 (120)
+gate: worst span slew (266.7)              204.7        190.8        203.1
+gate                                       pass         pass         pass
+flow, setup SS after the ECO               +21.0        +30.3        +21.9
+flow, hold FF after the ECO                +4.1         +4.2         +4.1
+sign-off setup, func SS                    +20.9        +27.7        +22.7
+sign-off hold, func FF                     +7.5         +8.1         +8.3
+sign-off hold, shift FF                    +7.5         +8.1         +8.3
+sign-off slew, capacitance, fanout         pass         pass         pass
+crossings routed: worst setup SS           +103.5       +71.1        +95.8
+crossings routed: worst hold FF            +69.7        +64.3        +79.0
+crossings routed: worst slew, longest      113 ps,      104 ps,      116 ps,
+                                           171.7 um     168.6 um     172.7 um
+=========================================  ===========  ===========  ===========
+
+Figures are in ps. The gate's crossing figure at seed 2 is a port path (the
+core reset to ``res_valid``), held to the port skew of 35.5 ps. Sign-off's
+timing groups (slack, electrical, corners, parasitics) pass at every seed,
+and the three seeds' worst setup endpoints are the result port's
+``res_ready`` paths in the south band, not crossings:
+
+::
+
+    seed 1  +0.0209 ns  res_ready -> u_drain_collect.res_data[47]
+    seed 2  +0.0277 ns  res_ready -> u_drain_collect.reserved[3]
+    seed 3  +0.0227 ns  res_ready -> u_drain_collect.fill[1]
+
+The drain credits, which missed by 27.6 and 25.6 ps in runs 58 and 59, keep
+316 to 358 ps of setup at seed 1. At every seed all 98 nets between the
+bands on the routed layout are planted spans, against 223 nets in run 57,
+where a signal crossed the row up to three times. Each seed passed the gate and
+closed at sign-off. The routed ECO's slew rules acted on no net at any seed:
+no weak driver sized up, no receiver added, no driver upsized and no pin over
+270 ps after the reroute (``route eco:`` lines of its log).
+
+What went unchecked or stays weak:
+
+- The gate's 120 ps counts the bands' skew but not the 5% derate on their
+  unshared clock paths (design review, C1). At seed 2 the gate read every
+  register-to-register crossing at 142 ps or more, and ``start`` to
+  ``blocks_left[0]`` kept 71.1 ps routed, so the routes and the tree took
+  about 71 ps of the 120.
+- Repair at the clock tree stage put buffers of the drain collector's own
+  nets into the north band at seed 2: ``make crossings STAGE=cts`` listed
+  105 crossing nets, 7 of them unplanted detours at −53.4 ps (placement
+  estimate, tree as built). The stages on the global routes took them out
+  again, and the routed layout has none, but the flow does not prevent them.
+- Three seeds are a small sample, and each ran at 4 threads, where the
+  release runs at 8.
+
+The committed seed stays 1.
