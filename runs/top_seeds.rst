@@ -143,8 +143,9 @@ crossings routed: worst slew, longest      113 ps,      104 ps,      116 ps,
 =========================================  ===========  ===========  ===========
 
 Figures are in ps. The gate's crossing figure at seed 2 is a port path (the
-core reset to ``res_valid``), held to the port skew of 35.5 ps. Sign-off's
-timing groups (slack, electrical, corners, parasitics) pass at every seed,
+core reset to ``res_valid``), held to the port skew of 35.5 ps. All eight of
+sign-off's timing groups (slack, corners, electrical, parasitics,
+exceptions, clocks, constrained, sdc) pass at every seed,
 and the three seeds' worst setup endpoints are the result port's
 ``res_ready`` paths in the south band, not crossings:
 
