@@ -163,6 +163,21 @@ closed at sign-off. The routed ECO's slew rules acted on no net at any seed:
 no weak driver sized up, no receiver added, no driver upsized and no pin over
 270 ps after the reroute (``route eco:`` lines of its log).
 
+The gate fails as it should on a placement without planted crossings. On
+release 1.2's placed top (run 57, seed 1) it reads 164 crossing nets, none
+planted, the worst crossing path (the drain credits) at 60.6 ps against
+120, and a crossing slew of 333.9 ps against 266.7:
+
+::
+
+    crossings_unplanned 164 net575 net583 net587 ...
+    crossing_worst_setup 60.6 (at least 120.0) net5199
+    crossing_worst_slew 333.9 (at most 266.7)
+    gate fail crossing_setup crossing_slew unplanned_crossings
+
+That layout closed at sign-off, so there the gate was stricter than it
+needed to be. At seeds 2 and 3 the same flow did not close (runs 58, 59).
+
 What went unchecked or stays weak:
 
 - The gate's 120 ps counts the bands' skew but not the 5% derate on their
