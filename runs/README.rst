@@ -55,6 +55,8 @@ run 59, seed 3        lut_engine   GDS, timing      −25.6    −25.6    +7.5 F
 run 60, seed 1        lut_engine   GDS, timing      +20.9    0        +7.5 FF    0         0      n/a              top_seeds.rst
 run 61, seed 2        lut_engine   GDS, timing      +27.7    0        +8.1 FF    0         0      n/a              top_seeds.rst
 run 62, seed 3        lut_engine   GDS, timing      +22.7    0        +8.3 FF    0         0      n/a              top_seeds.rst
+run 65 (release 1.3)  lut_tile     ECO, sign-off    +16.3    0        +7.0 FF    0         0      5,211.9          release.rst
+run 65 (release 1.3)  lut_engine   ECO, sign-off    +20.9    0        +7.5 FF    0         0      5,615.9          release.rst
 ====================  ===========  ===============  =======  =======  =========  ========  =====  ===============  ======================
 
 "(est)" marks the synthesis tool's own estimate with ideal clocks and no
@@ -69,4 +71,8 @@ are in their record. Run 46 is the first clean rebuild, which missed one
 setup endpoint at sign-off (runs/release.rst). Run 56 is the grid ECO on
 the databases of run 55, not a clean rebuild. Run 57 is the clean rebuild
 of release 1.2. Its rows give the ECO'd levels, and the release's own
-configurations passed in the same run with run 55's figures.
+configurations passed in the same run with run 55's figures. Run 65 is the
+clean rebuild of release 1.3, with the ECO'd levels in its rows; runs 63
+and 64 were the same command on earlier commits: the first was stopped
+after its build phase and the second cut off by a machine replacement
+before its checks ended, so neither decided anything.

@@ -236,7 +236,9 @@ engine (top report)      222.31  159.29     1.396
 =======================  ======  =========  =====
 
 Run 50 (release 1.0) gave 222.85 and 159.61 mW for the engine, the same
-ratio.
+ratio. Run 65 (release 1.3, after the grid ECO) gave 222.29 and 159.66 mW,
+a ratio of 1.392: the tiles' shares are unchanged (177.06 and 125.66 mW),
+and the top's own cells, placed again, draw 45.23 and 33.99 mW.
 
 The top's own cells draw more in the virus as well, since its index ingress
 and activation path carry the same toggling beats, so the engine's ratio

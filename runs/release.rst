@@ -1,6 +1,217 @@
 Release runs
 ============
 
+Release 1.3 (run 65)
+--------------------
+
+Run 65 is ``make signoff THREADS=8 RECORD=--record`` on a clean clone of
+commit 0e8a321 with an empty ``build/``, on a machine of the same kind as
+before with the same tool versions (tools/README.rst). It built the tile
+from RTL to GDS as in release 1.1, the new top on the tile's views, the
+grid ECO on each level, and then ran sign-off and every own check on the
+release and on the ECO'd levels, the two sets side by side. Every step
+passed, in 1 hour 4 minutes. ``RECORD=--record`` renewed
+``runs/signoff.csv``: the tile's rows came out unchanged, and the top's
+changed with its new placement (wire length −6%, cell area −1.8%), which the
+record's 2% band would not have passed. The sign-off command then ran with
+``--release`` on both ECO configurations, judging that renewed record, and
+``make handoff`` and ``make handoff_load`` ran on the same clone. Run 64, the
+same command on commit c159e14, built the same layouts and was cut off by a
+machine replacement before its checks ended; it has no result.
+
+Sign-off
+~~~~~~~~
+
+::
+
+    SIGNOFF PASS lut_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lut_tile_sustained: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lut_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS lut_tile_grid_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lut_tile_grid_eco_sustained: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lut_engine_grid_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The record check is not applicable where a run writes the record. With
+``--release`` on the ECO configurations, the record judged:
+
+::
+
+    SIGNOFF PASS lut_tile_grid_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lut_engine_grid_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+The ECO configurations' frozen check passed 7 of 7 items at both levels
+(logic, placement, base layers, pins, pin order, outline and clock tree, 0
+changes each) with the new release DEF as the top's frozen start, and
+their goals held: ir_drop_pct 0.15586 against 0.16 on the tile and 1.2863
+against 1.34 on the top. The grid ECO's scripts cut the top's new M8
+straps into 428 of 566 candidate pieces, against 442 of 588 on release
+1.2's top, and added 3,164 V7 and 1,562 V8 vias (3,160 and 1,570 before)
+and the same 48 V6 landings on the tiles: the new top's clock wires on M7
+run in other places, so the pieces that stop short of them differ.
+
+Identity of the tile
+~~~~~~~~~~~~~~~~~~~~
+
+The tile's filled DEF and GDS, of the release and after the grid ECO, were
+compared by SHA-256 against the same four files rebuilt on the same machine
+from a clean clone of commit 61725a1 (release 1.2) with ``make route gds
+LEVEL=lut_tile`` and ``make route gds LEVEL=lut_tile ECO=grid_eco`` at
+``THREADS=8``. All four are byte-identical:
+
+::
+
+    f51b9f40eab7d782...  build/lut_tile/fill.def
+    4a4c613c5302cdf7...  build/lut_tile/lut_tile.gds
+    640f962ed602a637...  build/lut_tile_grid_eco/fill.def
+    d857205f8577664b...  build/lut_tile_grid_eco/lut_tile.gds
+
+The same clone of 61725a1 then built release 1.2's top and its grid ECO, and
+``make flat_timing ECO=grid_eco`` on it gave release 1.2's flat figures of
+run 57 below, to the tenth of a picosecond. That rebuild supplies the
+release 1.2 column of the flat table and the clock arrivals used below to
+explain the boundary skew.
+
+Release 1.2 against release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's figures on the ECO'd levels, release 1.2 from run 57 and release
+1.3 from run 65; the tile's are unchanged and stand in the release 1.2
+section below. Sign-off's figures are in the first block, the own checks'
+in the second, flat timing in the third. The skew across the hierarchy at
+FF and the input port bounds of release 1.2 come from the rebuild of
+61725a1 above, since run 57's record does not list them.
+
+=========================================  ======================  ======================
+figure                                     release 1.2 (run 57)    release 1.3 (run 65)
+=========================================  ======================  ======================
+setup, func SS (sign-off)                  +24.6 ps                +20.9 ps
+hold, func FF                              +9.5 ps                 +7.5 ps
+hold, shift SS                             +17.7 ps                +14.0 ps        
+port skew, SS (limit 35.5 ps)              25.4 ps                 20.8 ps
+clock skew                                 63.0 ps                 53.0 ps
+power, virus (sustained)                   222.31 mW (159.30)      222.29 mW (159.66)
+static drop VDD, VSS (limit 1.8%)          1.333%, 1.270%          1.218%, 1.286%
+cells placed, cell area                    37,639, 5,718.5 um2     36,462, 5,615.9 um2
+synthesized cells (tiles apart)            16,933                  16,954
+signal wire length                         387,705 um              364,100 um
+nets rerouted by the ECO (frozen)          2                       2
+DRC, router violations                     0, 0                    0, 0
+-----------------------------------------  ----------------------  ----------------------
+virus over sustained (engine, tile)        1.396, 1.409            1.392, 1.409
+worst instance rail at 1.25 x virus        1.35% (tile 2, VSS)     1.36% (tile 2, VSS)
+top's own cells at 1.25 x virus            1.67% VDD, 1.59% VSS    1.52% VDD, 1.61% VSS
+SLVT share (top, tile)                     10.58%, 4.77%           10.02%, 4.77%
+shift hold, scan_en free (SS, FF)          +17.0, +3.6 ps          +18.0, +8.0 ps
+utilization, tile placed (routed)          63.5% (66.2%)           63.5% (66.2%)
+channels between tiles                     5.13 um                 5.13 um
+-----------------------------------------  ----------------------  ----------------------
+flat setup WNS, SS                         10.6 ps                 10.6 ps
+flat hold WNS, FF                          7.5 ps                  7.5 ps
+skew within a tile, SS                     11.7 ps                 11.7 ps
+skew across the hierarchy, SS (FF)         41.6 ps (32.6)          32.1 ps (29.0)
+boundary skew, SS and FF (plan 20 ps)      −10.4, 14.8 ps          −14.6, 19.4 ps
+hold across tile pins, FF                  35.7 ps                 33.2 ps
+port bound, outputs, SS and FF             21.6, 19.1 ps           20.7, 16.9 ps
+port bound, inputs at FF (beside, bcast)   29.5, 30.5 ps           28.8, 26.5 ps
+hold buffers on a tile pin net             2                       2
+=========================================  ======================  ======================
+
+Every figure stays at its target. Those that moved by more than noise:
+
+- Setup at SS fell by 3.7 ps. Its worst endpoint is
+  ``u_drain_collect.res_data[47]``, behind the ``res_ready`` input port,
+  whose budget counts from the port registers' mean clock arrival; the
+  credit path across the tile row, which missed at seeds 2 and 3 of
+  release 1.2, is now registered and planted (runs/top_seeds.rst).
+- The top has 1,177 fewer placed cells and 6% less signal wire: the
+  crossings of the tile row are single planted spans, which took about 400
+  repair buffers off them, and the new placement moved the rest. Synthesis
+  gives 21 more cells, from the credit register and its counters.
+- Clock skew and port skew fell, and the skew across the hierarchy at SS
+  fell from 41.6 to 32.1 ps, with the new clock tree built on the new
+  placement.
+- Boundary skew at FF rose from 14.8 to 19.4 ps, 0.6 ps inside the plan's
+  20 ps. Its worst pairs run, in both releases, from the table builder's
+  bus registers (``u_table_builder.tbl_data``) to the tiles' table port
+  registers, captured later than they are launched. In release 1.3 the
+  trunk reaches the tiles 8 to 12 ps later at FF than in release 1.2 (tile
+  clock latency 307.8 to 314.5 ps against 300.2 to 303.2, flat timing of
+  both rebuilds), while the worst pairs' skew grew by about 5 ps, so the
+  table builder's registers are reached about 5 ps later as well (inferred
+  from the two figures, not read register by register). The same shift
+  takes 2.5 ps off hold across the tile pins (33.2 ps at FF) and 2 to 4 ps
+  off the FF port bounds (least margin 16.9 ps, outputs), which all keep
+  their limits.
+- The top's SLVT share fell from 10.58% to 10.02% with the repairs of the
+  new placement.
+- Shift hold at SS fell by 3.7 ps. In release 1.3 its worst path is an APB
+  input, ``apb_pwdata[0]``, into the APB crossing's register: the port's
+  input delay counts from a port register of the core tree
+  (``g_tile[1].u_idx.in_data[78]``, reached at 465.7 ps), and the APB
+  tree's register is reached at 526.8 ps, so the margin follows the new
+  core tree. Release 1.2's worst shift path was not kept, so the two are
+  not compared path by path.
+- Hold at FF fell by 2.0 ps at sign-off and is +7.5 ps in both modes (a
+  drain collector ``reserved`` register behind ``res_ready``); the flat
+  hold is 7.5 ps in both releases, inside the tiles.
+- The top's VDD drop fell and its VSS drop rose with the placement of its
+  own cells (runs/ir_maps.rst, run 65); the instance rails moved by at most
+  0.01 points.
+- Sustained power rose by 0.36 mW, all of it in the top's own cells
+  (33.99 mW against 33.63 mW in run 55's breakdown, runs/power_ratio.rst),
+  so the ratio fell from 1.396 to 1.392. The virus power of the top's own
+  cells is unchanged (45.23 mW against 45.24). The sustained run's stream
+  (306 to 851 ns) and the tiles' share are the same, so the change is the
+  top's own cells as placed again; it was not broken down further.
+
+Own checks
+~~~~~~~~~~
+
+Every own check passed on both. On the ECO'd levels (``ECO=grid_eco``):
+
+::
+
+    power_ratio LEVEL=lut_tile    virus 22.132 mW, sustained 15.708 mW, ratio 1.409 (at least 1.3)
+    power_ratio LEVEL=lut_engine  virus 222.292 mW, sustained 159.657 mW, ratio 1.392 (at least 1.3)
+    ir_instances                  0 of 16 instance rails miss (worst 1.36%, tile 2, VSS)
+    ir_maps                       0 of 16 instance rails miss 3%
+    flat_timing                   FLAT TIMING PASS: 46 items
+    scan_shift LEVEL=lut_tile     scan_shift PASS: 8 of 8 chains pass
+    scan_shift LEVEL=lut_engine   scan_shift PASS: 8 of 8 chains pass
+    four_state_sim LEVEL=lut_tile     201 checks of drn_valid, 0 unknown
+    four_state_sim LEVEL=lut_engine   452 core and 70 APB checks, 0 unknown, 0 wrong
+    shift_hold LEVEL=lut_tile     verdict PASS (worst hold +15.3 ps SS, +7.5 ps FF)
+    shift_hold LEVEL=lut_engine   verdict PASS (worst hold +18.0 ps SS, +8.0 ps FF)
+    vt_share LEVEL=lut_tile       slvt_share_pct 4.77 against at most 28: PASS
+    vt_share LEVEL=lut_engine     slvt_share_pct 10.02 against at most 28: PASS
+    signoff: every step passed
+
+On the release, the same checks passed, and ``check_floorplan`` passed 15 of
+15 items on the tile (utilization 63.5% against 62%) and 14 of 14 on the top
+(channels 5.13 um against 10 um; 4,581 cells in the south band and 19,046 in
+the north, none between the tiles).
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` gathered the ECO'd levels' files, and ``make handoff_load``
+loaded them as the chip would:
+
+::
+
+    files_missing 0
+    unlinked_instances_SS 0
+    unannotated_drivers_with_loads_SS 0
+    worst_setup_SS 23.1 u_drain_collect.res_data[47]$_DFFE_PP_/D
+    worst_hold_FF 5.3 u_drain_collect.reserved[2]$_DFF_P_/D
+    gds_lut_engine_lut_tile_instances 8
+    gds_lut_tile_in_top_matches_tile_gds yes (193 child cells, 416068 instances)
+    handoff_load PASS
+
+As before, the load times the top by the tile's views with OpenROAD's timer
+and the written SDC, so its figures are the flow's timer on the hand-off
+files, not sign-off's (+20.9 ps setup, +7.5 ps hold).
+
 Release 1.2 (run 57)
 --------------------
 

@@ -191,6 +191,9 @@ What went unchecked or stays weak:
   estimate, tree as built). The stages on the global routes took them out
   again, and the routed layout has none, but the flow does not prevent them.
 - Three seeds are a small sample, and each ran at 4 threads, where the
-  release runs at 8.
+  release runs at 8. Run 65, the release run at 8 threads
+  (runs/release.rst), gave seed 1 the figures of run 60: 396 buffers taken
+  off the crossings, 3 gates moved and 13 copied, +21.0 ps of setup after
+  the routed ECO, and +20.9 ps setup and +7.5 ps hold at sign-off.
 
 The committed seed stays 1.
