@@ -21,11 +21,15 @@ export TILE_LEF TILE_LIB TILE_LIB_FAST TILE_PORT_CLOCK TILE_PORT_CLOCK_FAST
 BLOCK_LEFS := $(TILE_LEF)
 BLOCK_GDS := $(TILE_BUILD)/lut_tile.gds
 
+# The released pins, unless PIN_PLACEMENT is set empty (flow/lut_engine/floorplan.tcl).
+PIN_PLACEMENT ?= flow/lut_engine/pin_placement.tsv
+export PIN_PLACEMENT
+
 # The views enter every stage stamp, so new views rerun the layout, and so
 # do the band procedures, the corners and the clock matching that several of
 # the top's stages share.
 LAYOUT_INPUTS += $(TILE_LEF) $(TILE_LIB) $(TILE_LIB_FAST) $(TILE_PORT_CLOCK) $(TILE_PORT_CLOCK_FAST) flow/lut_engine/bands.tcl flow/lut_engine/broadcast.tcl flow/lut_engine/corners.tcl \
-	flow/lut_engine/clock_match.tcl flow/lut_engine/crossings.tcl $(REPAIR_HOOK)
+	flow/lut_engine/clock_match.tcl flow/lut_engine/crossings.tcl $(REPAIR_HOOK) $(PIN_PLACEMENT)
 
 $(BUILD_DIR)/floorplan.stamp: $(TILE_LEF)
 

@@ -246,7 +246,34 @@ foreach port {clk apb_clk scan_clk rst_n apb_rst_n test_mode scan_en scan_in sca
 }
 set_io_pin_constraint -pin_names $west -region left:$north_y-$core_top
 
-place_pins -hor_layers M4 -ver_layers M5 -exclude right:*
+# A released top keeps its pins where it was released, because the region
+# placer orders pins by the netlist and any change of logic moves them. With
+# PIN_PLACEMENT empty, as for new ports, the regions above place them.
+set pin_placement [expr {[info exists ::env(PIN_PLACEMENT)] ? $::env(PIN_PLACEMENT) : "flow/lut_engine/pin_placement.tsv"}]
+if {$pin_placement eq ""} {
+    place_pins -hor_layers M4 -ver_layers M5 -exclude right:*
+} else {
+    set placed [dict create]
+    set file [open $pin_placement]
+    while {[gets $file line] >= 0} {
+        if {[string match "#*" $line]} {
+            continue
+        }
+        lassign [split $line "\t"] name layer x y width height
+        if {[$block findBTerm $name] eq "NULL"} {
+            error "$pin_placement names $name, which is no port"
+        }
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        dict set placed $name 1
+    }
+    close $file
+    foreach term [$block getBTerms] {
+        if {[$term getSigType] ni {POWER GROUND} && ![dict exists $placed [$term getName]]} {
+            error "$pin_placement has no place for port [$term getName]"
+        }
+    }
+    puts "placed [dict size $placed] pins from $pin_placement"
+}
 
 # OUTPUT
 
