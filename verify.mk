@@ -42,8 +42,9 @@ ir_instances:
 		--vss build/signoff/lut_engine$(ECO_SUFFIX)/ir/VSS.voltage.csv --tile-vdd build/signoff/lut_tile$(ECO_SUFFIX)/ir/VDD.voltage.csv \
 		--tile-vss build/signoff/lut_tile$(ECO_SUFFIX)/ir/VSS.voltage.csv --supply 0.70
 
-test: test_model test_check_floorplan test_ir_instances test_ir_maps test_power_ratio test_scan_shift test_four_state test_vt_share bench
-	@echo "9 passed, 0 failed"
+test: test_model test_check_floorplan test_ir_instances test_ir_maps test_power_ratio test_scan_shift test_four_state test_vt_share bench \
+	busy_check test_busy_check
+	@echo "11 passed, 0 failed"
 
 .PHONY: bench test_model test_ir_instances ir_instances test
 
@@ -64,6 +65,52 @@ $(HANDOFF_DIR)/lut_engine/virus_stimulus.txt: $(STIMULUS_DIR)/obj/bench
 	@mkdir -p $(@D)
 	$(STIMULUS_DIR)/obj/bench +test=virus +period_ns=0.709 +stimulus=$@ > $(HANDOFF_DIR)/virus_stimulus.log 2>&1
 	@grep -q '^BENCH PASS' $(HANDOFF_DIR)/virus_stimulus.log || { echo "the virus run failed, see $(HANDOFF_DIR)/virus_stimulus.log"; rm -f $@; exit 1; }
+
+# BUSY AT THE CORE EDGE
+
+# BUSY falls and JOBS_DONE steps two core edges after the job's last result
+# beat is taken (doc/interface.rst, Completion). A module bound into the bench
+# checks it on the core-domain registers, so it builds into a bench of its own.
+# It applies to every run: jobs that a core reset cuts are counted, not judged.
+# A run passes with the bench's pass, the checker's pass and at least one job
+# end. BUSY_EDGES gives the checker another expectation.
+BUSY_DIR := build/bench_busy
+BUSY_RUNS := $(BENCH_RUNS)
+BUSY_EDGES ?= 2
+BUSY_NEGATIVE_RUN := sustained
+
+$(BUSY_DIR)/bench.stamp: FORCE
+	$(call stamp,$(BENCH_FILES) tb/busy_check.sv tools/sim.mk,busy)
+
+$(BUSY_DIR)/obj/bench: $(BUSY_DIR)/bench.stamp
+	$(call build_bench,$(BUSY_DIR),$(BENCH_FILES) tb/busy_check.sv)
+
+# $(1): log
+busy_passed = [ "$$(grep -E '^BENCH (PASS|FAIL)' $(1) | tail -1)" = "BENCH PASS" ] \
+	&& ! grep -qE '^%Error|Assertion failed' $(1) && grep -q '^busy_check PASS$$' $(1) \
+	&& grep -qE '^busy_check: [1-9][0-9]* job ends, 0 misses' $(1)
+
+busy_check: $(BUSY_DIR)/obj/bench
+	@passed=0; failed=0; \
+	for run in $(BUSY_RUNS); do \
+		$(call run_bench,$(BUSY_DIR)/obj/bench +busy_edges=$(BUSY_EDGES),$$run,$(BUSY_DIR)/$$run.log); \
+		echo "$$run: $$(grep -E '^busy_check: [0-9]+ job ends' $(BUSY_DIR)/$$run.log || echo 'no job end reported')"; \
+		if $(call busy_passed,$(BUSY_DIR)/$$run.log); then passed=$$((passed+1)); \
+		else failed=$$((failed+1)); echo "busy_check run $$run failed, see $(BUSY_DIR)/$$run.log"; fi; \
+	done; \
+	echo "busy_check: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+# One edge early must fail, and by a miss of the checker, not by another fault.
+test_busy_check: $(BUSY_DIR)/obj/bench
+	@log=$(BUSY_DIR)/negative_edges1.log; \
+	$(call run_bench,$(BUSY_DIR)/obj/bench +busy_edges=1,$(BUSY_NEGATIVE_RUN),$$log); \
+	if $(call busy_passed,$$log); then echo "busy_check with +busy_edges=1 passes but must fail, see $$log"; exit 1; fi; \
+	grep -q '^busy_check: MISS' $$log || { echo "busy_check with +busy_edges=1 failed without a miss, see $$log"; exit 1; }; \
+	[ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ] \
+		|| { echo "the bench itself failed with +busy_edges=1, see $$log"; exit 1; }
+	@echo "test_busy_check: 1 passed, 0 failed"
+
+.PHONY: busy_check test_busy_check
 
 # POWER RATIO
 

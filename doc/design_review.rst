@@ -30,7 +30,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R4
      - The drain cannot overlap the next block at K·B = 8. Tile 7's slot j leaves about five cycles after the beat that overwrites it would be released. A shifting drain buffer and a 2-entry skid at the result port also lose beats when ``res_ready`` falls with three pops in flight.
      - medium
-     - Slot-addressed drain buffer, drain credits from pops, a result FIFO of 8 entries with pops only against free space counting pops in flight, and the stall S = max(0, ROWS + 59 − 8·K·B) stated in the interface.
+     - Slot-addressed drain buffer, drain credits from pops, a result FIFO of 8 entries with pops only against free space counting pops in flight, and the stall S = max(0, ROWS + 59 − 8·K·B) stated in the interface. Release 1.3 registers the credits, and the interface now states S = max(0, max(ROWS + 60, 64) − 8·K·B).
      - ``+test=drain_stall``: ``res_ready`` low for 1, 3 and 20 cycles near block ends at (K, B) = (8, 1), (4, 2), (2, 4), and the block period at K·B = 8, 9 and 10 against the stated stall. Passes.
    * - R5
      - A flow SDC with ``scan_en`` = 1 leaves about 6,650 of the tile's 8,200 flops untimed in shift, because ASAP7 clock gates held at SE = 1 pass no rising edge in the timer. Shift hold at FF is then first seen at sign-off.
@@ -166,6 +166,6 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - BUSY falls two core edges after the last result beat is taken, not on that edge as the interface specification said (``job_end`` waits for the output register to empty, then ``job_done`` and BUSY are registered), and a START in those two cycles ends with PSLVERR. This predates release 1.3.
      - low
      - Specification corrected to the RTL (Completion). The RTL is unchanged.
-     - Not covered by a test: the bench sees BUSY only through STATUS reads on ``apb_clk``, which cannot place it to one core edge. Listed.
+     - ``make busy_check``: a checker bound into the bench reads the core-domain BUSY and JOBS_DONE and, in all twelve runs, finds both 2 core edges after each job's last result beat (87 job ends, 30 jobs cut by core resets not judged). With ``+busy_edges=1`` or 3 every run fails (``make test_busy_check``). The STATUS reads on ``apb_clk`` alone could not place it to one core edge.
 
 The bench runs at ROWS = 10. All twelve runs (``sustained``, ``virus``, ``planes``, ``stalls``, ``extremes``, ``drain_stall``, ``late_act``, ``apb``, ``reset_core``, ``reset_apb``, ``reset_both`` and ``scan_clock``) pass in the simulator and in the sign-off bench check. The model tests pass, and the vector files in tests/cases are generated at ROWS = 10.
