@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding came with a failing case and was checked against the plan, which was then fixed. Rows R1 to R10 come from the review of the first plan. Rows S1 to S5 come from a second review, of the revised plan. Rows T1 to T6 come from a review of the tile's port budgets and the top's floorplan as built, which were added to the plan later. Rows G1 to G5 come from a review of the grid ECO of release 1.2 (plan, grid ECO), given the requirements and the changed plan alone. Rows C1 to C5 come from a review of release 1.3's change, the registered drain credits and the planted crossings of the tile row, given the requirements, the changed plan, the interface specification and the RTL change, with the routed top of seed 1 to read hold from.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding came with a failing case and was checked against the plan, which was then fixed. Rows R1 to R10 come from the review of the first plan. Rows S1 to S5 come from a second review, of the revised plan. Rows T1 to T6 come from a review of the tile's port budgets and the top's floorplan as built, which were added to the plan later. Rows G1 to G5 come from a review of the grid ECO of release 1.2 (plan, grid ECO), given the requirements and the changed plan alone. Rows C1 to C5 come from a review of release 1.3's change, the registered drain credits and the planted crossings of the tile row, given the requirements, the changed plan, the interface specification and the RTL change, with the routed top of seed 1 to read hold from. Rows P1 to P6 come from a review of the kept pin placement of the top, given the requirements and the changed plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -167,5 +167,35 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - Specification corrected to the RTL (Completion). The RTL is unchanged.
      - ``make busy_check``: a checker bound into the bench reads the core-domain BUSY and JOBS_DONE and, in all twelve runs, finds both 2 core edges after each job's last result beat (87 job ends, 30 jobs cut by core resets not judged). With ``+busy_edges=1`` or 3 every run fails (``make test_busy_check``). The STATUS reads on ``apb_clk`` alone could not place it to one core edge.
+   * - P1
+     - The file holds absolute places, but the top's outline follows the tile. A tile one core row taller raises the north edge by 0.27 um and leaves the 1,348 north pins inside the die, and a tile about 4% wider adds a pitch step that moves tile 7 12.1 um from its index pins. The floorplan check allows 0.5 um from an edge, so it would pass the first case.
+     - high
+     - The floorplan checks each pin of the file against the die edge exactly and against its stretch of the edge (each tile's index pins above that tile), and stops otherwise. A change that moves the outline or the tiles needs a new file (plan, top floorplan).
+     - Tried on the floorplan stage: a file with one activation pin 0.27 um inside the die and one with an index pin over another tile both stop the floorplan, and the released file places all 1,557 pins.
+   * - P2
+     - At ROWS = 8 no port is new, but ``idx_data`` shrinks to 1,024 bits. A file kept from ROWS = 10 would leave 256 stale entries and put the bits of tile 7 over slices 5 and 6.
+     - high
+     - The floorplan stops on a pin that is no port, on a port that the file leaves out and on a pin off its stretch, so a narrower port stops it. The plan names a change of the port list, a port's width or ROWS as needing a new file.
+     - Tried on the floorplan stage: a file with a pin that is no port and one that leaves a port out both stop it.
+   * - P3
+     - Adding one port needs a run of the pin placer, which by the plan's own figures reorders almost every pin, so a functional ECO with a new port moves the chip's wiring anyway and cannot stay a script on the frozen database.
+     - medium
+     - None in release 1.3, which adds no port. New ports should be placed in free places of their stretch with the file's pins held, and their lines added to the file.
+     - Not covered. Listed in the plan.
+   * - P4
+     - The kept order is the placer's order within each stretch, set by the netlist, not one designed from the data flow, and freezing it makes it permanent. An index bit can cross up to about 50 um of the north band between its pin and the slice register it feeds.
+     - medium
+     - None in release 1.3. The stretches are designed from the data flow (each index slice above its tile, the activation and result ports about the centre), and the port paths meet their budgets as placed (runs/release.rst). An order keyed on tile, column and bit would move the pins once more, itself an interface change.
+     - Sign-off's port timing on release 1.3 (run 67).
+   * - P5
+     - Release 1.3 moves 1,427 of the top's pins against release 1.2, and a chip that routed to release 1.2 finds out only when its routes to the block break.
+     - medium
+     - The integration notes say that release 1.3 moves the pins once and keeps them from then on, and that a new file is an interface change.
+     - doc/integration.rst, Changes at the interface.
+   * - P6
+     - Release 1.3 was signed off with the placer's pins (run 65), and the next build reads the file instead, so the rebuilt layout is not shown to match the signed one.
+     - low
+     - A clean ``make signoff`` with the file (run 67), whose GDS is compared with run 65's.
+     - Run 67 (runs/release.rst).
 
 The bench runs at ROWS = 10. All twelve runs (``sustained``, ``virus``, ``planes``, ``stalls``, ``extremes``, ``drain_stall``, ``late_act``, ``apb``, ``reset_core``, ``reset_apb``, ``reset_both`` and ``scan_clock``) pass in the simulator and in the sign-off bench check. The model tests pass, and the vector files in tests/cases are generated at ROWS = 10.

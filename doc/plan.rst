@@ -251,7 +251,7 @@ The eight tiles stand in one row, all R0, tile t at the west of tile t+1. The ch
 - The south band holds the per-tile drain capture registers below their tiles, and the drain collector and result FIFO at the centre.
 - Activation and index pins are on the north edge (each tile's index pins above its slice), result pins on the south edge, and APB, clocks, resets and test pins on the west edge.
 - The top routes signals on M1 to M7, and over the tiles on M7 only.
-- From release 1.3 on, the signal pins stay where release 1.3 placed them (``flow/lut_engine/pin_placement.tsv``, written from that floorplan). The pin placer orders pins within their regions by the netlist, so the drain collector's change of release 1.3 alone moved 1,427 of the 1,557, and a fixed placement keeps the chip's wiring to the block from moving with the next change. New ports need a run with ``PIN_PLACEMENT`` empty and a new file.
+- From release 1.3 on, the signal pins stay where release 1.3 placed them (``flow/lut_engine/pin_placement.tsv``, written from that floorplan). The pin placer orders pins within their stretches by the netlist, so the drain collector's change of release 1.3 alone moved 1,427 of the 1,557, and a fixed placement keeps the chip's wiring to the block from moving with the next change. The floorplan checks every pin of the file against its stretch (each tile's index pins above that tile, the activation and result ports about the centre, the rest on the west edge) and against the die edge, and stops on a pin off either, on a pin that is no port and on a port left out. A change of the port list, of a port's width or of ROWS, and any change that moves the outline or the tiles, therefore needs a new file, from a run with ``PIN_PLACEMENT`` empty, and is an interface change for the chip.
 
 The die width is eight tile widths, seven channels and twice the x offset of tile 0, which starts at the 2.16 um core margin plus half a channel, rounded up to the 1.728 um step. The height is the core margin, the south band, 2.16 um of clear rows, the tile height plus 2.16 um of clear rows rounded up to whole 0.27 um rows, the north band and the core margin again. Each die edge must also keep 10 um from every bump centre line, so that no 20 um pad straddles it, and the floorplan script (``flow/lut_engine/floorplan.tcl``) moves tile 0 in by one step at a time until the width clears.
 

@@ -215,28 +215,36 @@ proc port_bits {port} {
     return [lsort -dictionary $bits]
 }
 
+# Each group of pins gets its stretch of an edge, kept for checking a placement
+# read from a file.
+set pin_regions [dict create]
+proc pin_region {bits edge low high} {
+    set_io_pin_constraint -pin_names $bits -region $edge:$low-$high
+    foreach bit $bits {
+        dict set ::pin_regions $bit [list $edge $low $high]
+    }
+}
+
 set rows_parameter [expr {[llength [port_bits idx_data]] / 128}]
 set slice_width [expr {16 * $rows_parameter}]
 set index_bits [port_bits idx_data]
 for {set t 0} {$t < 8} {incr t} {
     set x [lindex $tile_x $t]
     set bits [lrange $index_bits [expr {$t * $slice_width}] [expr {($t + 1) * $slice_width - 1}]]
-    set_io_pin_constraint -pin_names $bits -region top:$x-[expr {$x + $tile_width}]
+    pin_region $bits top $x [expr {$x + $tile_width}]
 }
 
 set north_centre {}
 foreach port {act_valid act_data act_ready idx_valid idx_ready} {
     lappend north_centre {*}[port_bits $port]
 }
-set_io_pin_constraint -pin_names $north_centre \
-    -region top:[expr {$centre_x - $tile_pitch}]-[expr {$centre_x + $tile_pitch}]
+pin_region $north_centre top [expr {$centre_x - $tile_pitch}] [expr {$centre_x + $tile_pitch}]
 
 set south_centre {}
 foreach port {res_valid res_data res_ready} {
     lappend south_centre {*}[port_bits $port]
 }
-set_io_pin_constraint -pin_names $south_centre \
-    -region bottom:[expr {$centre_x - $tile_pitch}]-[expr {$centre_x + $tile_pitch}]
+pin_region $south_centre bottom [expr {$centre_x - $tile_pitch}] [expr {$centre_x + $tile_pitch}]
 
 set west {}
 foreach port {clk apb_clk scan_clk rst_n apb_rst_n test_mode scan_en scan_in scan_out
@@ -244,11 +252,13 @@ foreach port {clk apb_clk scan_clk rst_n apb_rst_n test_mode scan_en scan_in sca
               apb_prdata apb_pready apb_pslverr} {
     lappend west {*}[port_bits $port]
 }
-set_io_pin_constraint -pin_names $west -region left:$north_y-$core_top
+pin_region $west left $north_y $core_top
 
 # A released top keeps its pins where it was released, because the region
 # placer orders pins by the netlist and any change of logic moves them. With
-# PIN_PLACEMENT empty, as for new ports, the regions above place them.
+# PIN_PLACEMENT empty, as for new ports, the regions above place them. A file
+# whose pins leave the die edge or their stretch of it, as after a change of
+# the outline or of a port's width, stops the floorplan.
 set pin_placement [expr {[info exists ::env(PIN_PLACEMENT)] ? $::env(PIN_PLACEMENT) : "flow/lut_engine/pin_placement.tsv"}]
 if {$pin_placement eq ""} {
     place_pins -hor_layers M4 -ver_layers M5 -exclude right:*
@@ -263,6 +273,27 @@ if {$pin_placement eq ""} {
         if {[$block findBTerm $name] eq "NULL"} {
             error "$pin_placement names $name, which is no port"
         }
+        if {![dict exists $pin_regions $name]} {
+            error "$pin_placement places $name, which has no stretch of an edge"
+        }
+        lassign [dict get $pin_regions $name] edge low high
+        switch $edge {
+            top {
+                set on_edge [expr {[um [expr {$y + $height / 2}]] == [um $die_height]}]
+                set along $x
+            }
+            bottom {
+                set on_edge [expr {[um [expr {$y - $height / 2}]] == 0}]
+                set along $x
+            }
+            left {
+                set on_edge [expr {[um [expr {$x - $width / 2}]] == 0}]
+                set along $y
+            }
+        }
+        if {!$on_edge || $along < $low || $along > $high} {
+            error "$pin_placement puts $name at ($x, $y), off the $edge edge from $low to $high um"
+        }
         place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
         dict set placed $name 1
     }
@@ -272,7 +303,7 @@ if {$pin_placement eq ""} {
             error "$pin_placement has no place for port [$term getName]"
         }
     }
-    puts "placed [dict size $placed] pins from $pin_placement"
+    puts "placed [dict size $placed] pins from $pin_placement, each on its stretch of the die edge"
 }
 
 # OUTPUT
