@@ -57,6 +57,8 @@ run 61, seed 2        lut_engine   GDS, timing      +27.7    0        +8.1 FF   
 run 62, seed 3        lut_engine   GDS, timing      +22.7    0        +8.3 FF    0         0      n/a              top_seeds.rst
 run 65 (release 1.3)  lut_tile     ECO, sign-off    +16.3    0        +7.0 FF    0         0      5,211.9          release.rst
 run 65 (release 1.3)  lut_engine   ECO, sign-off    +20.9    0        +7.5 FF    0         0      5,615.9          release.rst
+run 67 (release 1.3)  lut_tile     ECO, sign-off    +16.3    0        +7.0 FF    0         0      5,211.9          release.rst
+run 67 (release 1.3)  lut_engine   ECO, sign-off    +20.9    0        +7.5 FF    0         0      5,615.9          release.rst
 ====================  ===========  ===============  =======  =======  =========  ========  =====  ===============  ======================
 
 "(est)" marks the synthesis tool's own estimate with ideal clocks and no
@@ -71,8 +73,10 @@ are in their record. Run 46 is the first clean rebuild, which missed one
 setup endpoint at sign-off (runs/release.rst). Run 56 is the grid ECO on
 the databases of run 55, not a clean rebuild. Run 57 is the clean rebuild
 of release 1.2. Its rows give the ECO'd levels, and the release's own
-configurations passed in the same run with run 55's figures. Run 65 is the
-clean rebuild of release 1.3, with the ECO'd levels in its rows; runs 63
-and 64 were the same command on earlier commits: the first was stopped
-after its build phase and the second cut off by a machine replacement
-before its checks ended, so neither decided anything.
+configurations passed in the same run with run 55's figures. Runs 65 and 67
+are clean rebuilds of release 1.3, before and after the top's pins were
+kept in a file, with the ECO'd levels in their rows and the same figures;
+run 67 is the release. Runs 63, 64 and 66 were the same command on other
+commits and decided nothing: 63 and 66 were stopped after their build
+phase, and 64 was cut off by a machine replacement before its checks
+ended.

@@ -1,8 +1,47 @@
 Release runs
 ============
 
-Release 1.3 (run 65)
---------------------
+Release 1.3 (runs 65 and 67)
+----------------------------
+
+Release 1.3 is signed off by run 67, ``make signoff THREADS=8
+RECORD=--record`` on a clean clone of commit 4ee375c, which differs from
+run 65's commit 0e8a321 in one respect that reaches the layout: the top's
+floorplan places its signal pins from ``flow/lut_engine/pin_placement.tsv``,
+written from run 65's floorplan DEF, and checks each against the die edge
+and its stretch of it (doc/plan.rst, doc/design_review.rst P1 to P6). Run
+67 built the same layouts as run 65. The four GDS files and the tile's two
+filled DEFs are byte-identical, and the top's two filled DEFs differ from run 65's only in the 1,557 pin
+lines, whose status is now FIXED where it was PLACED:
+
+::
+
+    840fbf033d319ac5...  build/lut_engine/lut_engine.gds            (run 65 and run 67)
+    e2db90be2c568c27...  build/lut_engine_grid_eco/lut_engine.gds   (run 65 and run 67)
+    diff of build/lut_engine*/fill.def: 1,557 lines each, all '+ FIXED (' for '+ PLACED ('
+
+Every step of run 67 passed, in 1 hour 2 minutes, with the same figures as
+run 65: each of the six configurations' sign-off figures (report.json) is
+equal, ``runs/signoff.csv`` came out as run 65 wrote it, and every figure
+line of the own checks (power ratios, instance rails, the 46 flat timing
+items, scan shift, four-state runs, shift hold, SLVT shares and the
+floorplan checks) is the same. The floorplan printed ``placed 1557 pins
+from flow/lut_engine/pin_placement.tsv, each on its stretch of the die
+edge``. ``signoff run --release`` on both ECO configurations and ``make
+handoff`` and ``make handoff_load`` then ran on run 67's clone:
+
+::
+
+    SIGNOFF PASS lut_tile_grid_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lut_engine_grid_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    handoff_load PASS (files_missing 0, worst_setup_SS 23.1, worst_hold_FF 5.3, as run 65)
+
+The hand-off's abstract, ``lut_engine.lef``, is byte-identical to run 65's.
+
+Run 66, the same command at commit fe97ec5 (the pin file without the
+check), built the same layouts and was stopped in its checks so that run
+67 could take the check; it decided nothing. The rest of this section is
+run 65's record, whose figures run 67 repeats.
 
 Run 65 is ``make signoff THREADS=8 RECORD=--record`` on a clean clone of
 commit 0e8a321 with an empty ``build/``, on a machine of the same kind as
