@@ -6,7 +6,7 @@ its eight ``lut_tile`` instances inside. ``make handoff`` builds both levels
 from a clean checkout and gathers what the chip needs in ``build/handoff``.
 The hand-off is release 1.3: release 1.1's tile and a top whose drain
 credits are registered before they cross the tile row, with the metal-only
-grid ECO of release 1.2 at both levels. Figures below come from run 65, its
+grid ECO of release 1.2 at both levels. Figures below come from run 67, its
 clean run, on the ECO'd levels (runs/release.rst), unless another run is
 named.
 
@@ -27,7 +27,10 @@ to release 1.2's. What a user of the block sees:
   stand elsewhere on the same edge and layer: the index pins by 0.5 um on
   average and 41.6 um at most, the activation pins by 7.4 um on average,
   the result pins by 5.0 um, and the west edge's pins by up to 15.5 um.
-  The chip must take release 1.3's ``lut_engine.lef``.
+  The chip must take release 1.3's ``lut_engine.lef``. From release 1.3 on,
+  the floorplan keeps every signal pin at these places
+  (``flow/lut_engine/pin_placement.tsv``), so a later change of logic
+  leaves them where they are.
 
 - The drain credits take one cycle longer to reach the sequencer, so a
   block's first result beat comes max(8·K·B, ROWS + 60, 64) cycles after
@@ -210,5 +213,3 @@ check on the delivered layout:
   that passed the gate closed at sign-off.
 - The per-instance drop takes the top's part at one node per tile
   (above).
-- The signal pins are not frozen between releases (above). A committed
-  pin placement would keep them where release 1.3 has them.
