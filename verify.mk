@@ -42,9 +42,30 @@ ir_instances:
 		--vss build/signoff/lut_engine$(ECO_SUFFIX)/ir/VSS.voltage.csv --tile-vdd build/signoff/lut_tile$(ECO_SUFFIX)/ir/VDD.voltage.csv \
 		--tile-vss build/signoff/lut_tile$(ECO_SUFFIX)/ir/VSS.voltage.csv --supply 0.70
 
-test: test_model test_check_floorplan test_ir_instances test_ir_maps test_power_ratio test_scan_shift test_four_state test_vt_share bench \
+# SLACK GATE
+
+# The bad reports each fail with nothing pending, and a listed miss passes
+# only where signoff/pending's row names it.
+test_slack_gate:
+	@python3 scripts/slack_gate.py tests/cases/slack_good.txt lut_tile --pending /dev/null > /dev/null \
+		|| { echo "tests/cases/slack_good.txt fails the gate but must pass"; exit 1; }
+	@for case in tests/cases/slack_bad_*.txt tests/cases/slack_listed_*.txt; do \
+		if python3 scripts/slack_gate.py $$case lut_tile --pending /dev/null > /dev/null 2>&1; then \
+			echo "$$case passes the gate but must fail"; exit 1; \
+		fi; \
+	done
+	@python3 scripts/slack_gate.py tests/cases/slack_listed_hold_ss.txt lut_tile --pending tests/cases/slack_pending > /dev/null \
+		|| { echo "a miss listed in tests/cases/slack_pending fails the gate but must pass"; exit 1; }
+	@if python3 scripts/slack_gate.py tests/cases/slack_listed_hold_ss.txt lut_engine --pending tests/cases/slack_pending > /dev/null 2>&1; then \
+		echo "a miss listed for another level passes the gate but must fail"; exit 1; \
+	fi
+	@echo "slack_gate: 8 passed, 0 failed"
+
+.PHONY: test_slack_gate
+
+test: test_slack_gate test_model test_check_floorplan test_ir_instances test_ir_maps test_power_ratio test_scan_shift test_four_state test_vt_share bench \
 	busy_check test_busy_check
-	@echo "11 passed, 0 failed"
+	@echo "12 passed, 0 failed"
 
 .PHONY: bench test_model test_ir_instances ir_instances test
 
