@@ -58,7 +58,7 @@ set_output_delay {*}$outside -min -35 [get_ports {drn_valid drn_data*}]
 
 # scan_in comes from the scan flop at the end of the neighbouring tile's chain
 # or of the top's, with no budget on its skew, so no top side is counted. Its
-# hold is timed at the top in both modes.
+# hold is timed at the top in shift mode only.
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

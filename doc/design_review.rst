@@ -115,7 +115,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - T6
      - A scan input's minimum delay of 0 was justified by unmatched clocks, which argue for a negative delay instead. The reviewer took a lockup latch between tiles as the reason, but chains pass from tile to tile without one.
      - low
-     - Reason restated: the skew between the scan flops of neighbouring tiles has no budget, so that hold is timed at the top in both modes.
+     - Reason restated: the skew between the scan flops of neighbouring tiles has no budget, so that hold is timed at the top, in the shift mode only, since the function mode makes hold to every tile's ``scan_in`` a false path.
      - Sign-off's shift mode and ``make shift_hold`` on the routed top.
    * - G1
      - The tile's estimated saving (0.37 mV on VDD, 0.39 mV on VSS) exceeds what the plan's own series path allows for removing the M5 climb (4.41 of 23.41 Ω on VDD, at most 0.27 mV). The new segments are power pins, which the tile's sign-off takes as ideal supplies, so part of the drop moves to the top's side. The doubled-via trial, which left VDD unchanged, does not show that the rails hold the rest.

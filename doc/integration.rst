@@ -149,9 +149,11 @@ Scan
 There are eight chains, ``scan_in[7:0]`` to ``scan_out[7:0]``, each through
 chain i of tiles 0 to 7 and then a segment of the top's flops, about 11,110
 flops a chain. ``scan_en`` and ``test_mode`` are not registered inside the
-block. A lockup latch sits wherever a chain passes from one clock tree to
-another, and the APB flops close chain 7. ``make scan_shift LEVEL=lut_engine``
-shifts a pattern through every chain of the routed netlist.
+block. The APB flops close chain 7, behind the block's one lockup latch,
+where the chain passes from the core tree to the APB tree. The chains pass
+from tile to tile without a latch, and sign-off times that hop in the shift
+mode. ``make scan_shift LEVEL=lut_engine`` shifts a pattern through every
+chain of the routed netlist.
 
 Resets
 ------

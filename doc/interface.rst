@@ -6,11 +6,11 @@ Engine interface
 Top ports
 ---------
 
-===========  ===  ==================================  ========  ======  =============================================
+===========  ===  ==================================  ========  ======  ============================================================
 port         dir  width                               clock     budget  function
-===========  ===  ==================================  ========  ======  =============================================
-clk          in   1                                   (clock)   none    core clock, 0.709 ns
-apb_clk      in   1                                   (clock)   none    APB clock, 5.0 ns, asynchronous to clk
+===========  ===  ==================================  ========  ======  ============================================================
+clk          in   1                                   (clock)   none    core clock, period 0.709 ns or more
+apb_clk      in   1                                   (clock)   none    APB clock, period 5.0 ns or more, any ratio and phase to clk
 scan_clk     in   1                                   (clock)   none    shift clock, 10.0 ns, used when test_mode = 1
 rst_n        in   1                                   async     none    core reset, active low
 apb_rst_n    in   1                                   async     none    APB reset, active low
@@ -37,9 +37,9 @@ apb_pprot    in   3                                   apb_clk   2.5 ns  ignored
 apb_prdata   out  32                                  apb_clk   2.5 ns  read data
 apb_pready   out  1                                   apb_clk   2.5 ns  transfer ends
 apb_pslverr  out  1                                   apb_clk   2.5 ns  transfer refused, no effect
-===========  ===  ==================================  ========  ======  =============================================
+===========  ===  ==================================  ========  ======  ============================================================
 
-The budget is the input or output delay for every signal of the port, with a minimum of 0. Every activation, index, result and APB signal is registered at the port, so no input reaches an output in the same cycle. Each ready output (``act_ready``, ``idx_ready``, ``apb_pready``) and ``res_valid`` is its register ANDed with its domain's synchronized reset. ``test_mode`` and ``scan_en`` must be 0 for everything that follows, with one exception: with ``test_mode`` = 1 and ``scan_en`` = 0, ``scan_clk`` clocks both the core and the APB logic in place of ``clk`` and ``apb_clk``, and the engine then behaves as described at the ``scan_clk`` period. ``res_valid`` never waits for ``res_ready``.
+The budget is the input or output delay for every signal of the port, with a minimum of 0. Every activation, index, result and APB signal is registered at the port, so no input reaches an output in the same cycle. Each ready output (``act_ready``, ``idx_ready``, ``apb_pready``) and ``res_valid`` is its register ANDed with its domain's synchronized reset. ``test_mode`` and ``scan_en`` must be 0 for everything that follows, with one exception: with ``test_mode`` = 1 and ``scan_en`` = 0, ``scan_clk`` clocks both the core and the APB logic in place of ``clk`` and ``apb_clk``, and the engine then behaves as described at the ``scan_clk`` period. The clocks that ``test_mode`` does not select may run or be still. After a shift, ``test_mode`` and ``scan_en`` return to 0 and both resets are applied at their minimum length before the engine is used in function mode. ``res_valid`` never waits for ``res_ready``.
 
 Transfers
 ---------
@@ -96,7 +96,7 @@ Arithmetic
 Registers
 ---------
 
-The slave is APB4 with 32-bit data. ``apb_paddr`` is a byte address, registers are word aligned, and ``apb_pprot`` and the strobes of a read are ignored. All registers except INFO live in the core domain, and every transfer crosses to it and back, so every transfer has wait states. Their number is not fixed. ``apb_prdata`` is valid only on a read that ends with ``apb_pslverr`` = 0.
+The slave is APB4 with 32-bit data. ``apb_paddr`` is a byte address, registers are word aligned, and ``apb_pprot`` and the strobes of a read are ignored. All registers except INFO live in the core domain, and every transfer crosses to it and back, so every transfer has wait states. Their number is not fixed. It is 5 or 6 at the rated clocks and 8 to 10 in test mode, and fewer for a transfer refused by error 7 or 8. ``apb_prdata`` is valid only on a read that ends with ``apb_pslverr`` = 0.
 
 =====  ======  ==============  ========  =========================================================================
 addr   name    access          reset     fields
@@ -147,7 +147,7 @@ The activation and index ports take only the current job's beats. Beats offered 
 - ``act_ready`` is 0 outside a job. During a job the port takes exactly N·K·ROWS/2 beats, and ``act_ready`` stays 0 after the last of them until the next START.
 - ``idx_ready`` is 0 from START until the tables of the job's first K-step are in place. That needs all ROWS/2 activation beats of the first K-step, so no index beat is taken at or before the edge at which the job's (ROWS/2)-th activation beat is taken. The port then takes exactly N·8·K·B beats, and ``idx_ready`` stays 0 after the last of them until the next START.
 - The activation source must not wait for index beats to be taken, since no index beat is taken before the first K-step's activations are in.
-- Later K-steps wait for their activations in the same way. Late activations stall the index port but never change a result.
+- Later K-steps wait for their activations in the same way, but their index beats may be taken first and wait in the index FIFO. Late activations stall the index port only once that FIFO is full, and never change a result.
 
 Completion
 ~~~~~~~~~~
@@ -173,6 +173,8 @@ K·B    S at ROWS 10
 The index port shows the stall once the engine's index FIFO is full. Its depth is not part of the interface, so the stall is checked at the result port. The throughput figure of a run is floor(100·M / (e_M − e_1 + 1)), where M index beats of the job were taken at edges e_1 to e_M (counted in ``clk`` cycles). It is 100 whenever K·B ≥ 9 under the conditions above.
 
 When ``res_ready`` is 0 the engine holds its results and no beat is lost or reordered. It stops taking index beats as its buffers fill and resumes without loss.
+
+A result needs no later index beat, so once a slot's final index beat has been taken its result beats leave in order. The exception is slot 7 of every block but the job's last. Its final beat carries the swap to the next block's first K-step, so beats 7 to 63 of the block also wait for that K-step's ROWS/2 activation beats, and the activation source must not hold them back for the results.
 
 Resets
 ------

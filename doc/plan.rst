@@ -154,7 +154,7 @@ Scan
 
 We use full scan with eight chains per tile (``scan_in[7:0]``, ``scan_out[7:0]``). The tile RTL declares the chain ports with ``scan_out`` tied low, and our scripts swap to scan flops after the floorplan and stitch by location after a first global placement. ``clk``, ``scan_en``, ``scan_in`` and ``scan_out`` are not registered at the tile port. ``scan_en`` reaches the scan flops and the clock gates' test enables through buffers only, because a scanned copy of it would stop the gated clocks in mid-shift.
 
-At the top, chain i runs through chain i of tiles 0 to 7 and then a segment of the top's own flops. The APB flops close chain 7. A lockup latch is inserted wherever a chain passes from one clock tree to another (between tiles and into the APB tree).
+At the top, chain i runs through chain i of tiles 0 to 7 and then a segment of the top's own flops. The APB flops close chain 7, behind the design's one lockup latch, where the chain passes from the core tree to the APB tree. The chains pass from tile to tile without a latch, and sign-off's shift mode times that hop.
 
 At ROWS = 10 the placed tile's chains hold 1,260 or 1,261 flops (runs/tile_placement.rst). The top segment is an eighth of the top's 8,219 synthesized registers (runs/trial_synthesis.rst).
 
@@ -443,7 +443,7 @@ broadcast  ``tbl_*``, sideband                   Q ≥ 55 ps (65.8)  ≤ 90 ps  
 outputs    ``drn_valid``, ``drn_data``           h ≤ 3 ps          3 ps     ≤ 4.3 ps   −35 ps
 =========  ====================================  ================  =======  =========  ======
 
-The index slice, the reset copy and the pop register of a tile have their clock part from the tile's at the trunk tap above it, so p is the short wire to the tile's pin. The table builder and the sequencer feed all eight tiles from tile 4's tap, so their clock parts from the outer tiles' at the trunk root (p about 90 ps) and from the inner tiles' lower down (25 ps for tile 5 at FF). ``make flat_timing`` checks the whole bound for every tile pin with its pair's own Q, s, p, o and h, and takes c from the tile's view. At SS the top side doubles while s stays, so FF binds for inputs, and for outputs SS gives about the same bound (h ≤ 5 ps, o ≤ 2.3 ps). The scan inputs keep a minimum delay of 0. The chains pass from tile to tile between scan flops whose skew has no budget, and that hold is timed at the top in both modes. The Q budgets are the top's side of the contract, and ``make flat_timing`` holds the top to them. At SS, where the broadcast clock path to the tile is about 150 ps after it parts, the same bounds need Q ≥ 36 ps beside the tile and Q ≥ 62 ps for the broadcast pins.
+The index slice, the reset copy and the pop register of a tile have their clock part from the tile's at the trunk tap above it, so p is the short wire to the tile's pin. The table builder and the sequencer feed all eight tiles from tile 4's tap, so their clock parts from the outer tiles' at the trunk root (p about 90 ps) and from the inner tiles' lower down (25 ps for tile 5 at FF). ``make flat_timing`` checks the whole bound for every tile pin with its pair's own Q, s, p, o and h, and takes c from the tile's view. At SS the top side doubles while s stays, so FF binds for inputs, and for outputs SS gives about the same bound (h ≤ 5 ps, o ≤ 2.3 ps). The scan inputs keep a minimum delay of 0. The chains pass from tile to tile between scan flops whose skew has no budget, and that hold is timed at the top in shift mode only, since the function mode makes hold to every tile's ``scan_in`` a false path. The Q budgets are the top's side of the contract, and ``make flat_timing`` holds the top to them. At SS, where the broadcast clock path to the tile is about 150 ps after it parts, the same bounds need Q ≥ 36 ps beside the tile and Q ≥ 62 ps for the broadcast pins.
 
 The hold buffers follow from the same terms. In its own view a tile input needs 1.05·o, 5% of both tile clock paths (13 ps at FF on trees of about 130 ps), the 8 ps hold uncertainty, the register's hold time (up to 8 ps) and the tile's repair margin of 8 ps, less d and the port's input buffer (about 12 ps). For a pin beside the tile at o = 8.3 ps that is 22 ps, or two BUFx2 of about 12 ps at FF. An output needs 13 ps of derates, 16 ps of uncertainty and margin and 35 ps for d, less its own path of about 60 ps at FF (clock-to-output 36 ps, an inverter and the output buffer), so at most one buffer. The first plan's figure of about one buffer set the skew budget against the 6.5 ps of margin that an LVT flop leaves and left out the derates and the hold uncertainty. The budget is therefore two hold buffers on a tile pin net, and flat timing checks it. Hold repair on the global routes strings BUFx2 of about 12 ps where the routes give more delay than it reads, so the tile's ECO on its extracted routes keeps the first two buffers of a longer chain, sized to BUFx4 of about 17 ps, and removes the rest, as long as the path keeps its 8 ps of margin at both corners.
 
