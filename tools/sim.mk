@@ -3,12 +3,14 @@
 VERILATOR := verilator
 FOUR_STATE_SIM := poppy
 
-# $(1): build folder, $(2): files; the bench top is lut_engine_tb
+# $(1): build folder, $(2): files, $(3): further options of the build;
+# the bench top is lut_engine_tb
 define build_bench
 	@mkdir -p $(1)
 	$(VERILATOR) --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 		--output-groups $(THREADS) --output-split-cfuncs 1000 -O1 --top-module lut_engine_tb \
-		-Mdir $(1)/obj -o bench $(2) > $(1)/build.log 2>&1 || { tail -20 $(1)/build.log; exit 1; }
+		$(3) -Mdir $(1)/obj -o bench $(2) > $(1)/build.log 2>&1 \
+		|| { tail -20 $(1)/build.log; exit 1; }
 endef
 
 # $(1): binary, $(2): run name, $(3): log
