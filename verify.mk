@@ -13,15 +13,57 @@ $(BENCH_DIR)/obj/bench: $(BENCH_DIR)/bench.stamp
 	$(call build_bench,$(BENCH_DIR),$(BENCH_FILES))
 
 # Every run counts, so a failing run is reported and the target fails at the end.
-bench: $(BENCH_DIR)/obj/bench
-	@passed=0; failed=0; \
-	for run in $(BENCH_RUNS); do \
-		$(call run_bench,$(BENCH_DIR)/obj/bench,$$run,$(BENCH_DIR)/$$run.log); \
-		if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(BENCH_DIR)/$$run.log | tail -1)" = "BENCH PASS" ] \
-			&& ! grep -qE '^%Error|Assertion failed' $(BENCH_DIR)/$$run.log; then passed=$$((passed+1)); \
-		else failed=$$((failed+1)); echo "bench run $$run failed, see $(BENCH_DIR)/$$run.log"; fi; \
+# $(1): binary and its arguments, $(2): runs, $(3): log folder, $(4): target
+bench_runs = passed=0; failed=0; \
+	for run in $(2); do \
+		$(call run_bench,$(1),$$run,$(3)/$$run.log); \
+		if [ "$$(grep -E '^BENCH (PASS|FAIL)' $(3)/$$run.log | tail -1)" = "BENCH PASS" ] \
+			&& ! grep -qE '^%Error|Assertion failed' $(3)/$$run.log; then passed=$$((passed+1)); \
+		else failed=$$((failed+1)); echo "$(4) run $$run failed, see $(3)/$$run.log"; fi; \
 	done; \
-	echo "bench: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+	echo "$(4): $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+bench: $(BENCH_DIR)/obj/bench
+	@$(call bench_runs,$(BENCH_DIR)/obj/bench,$(BENCH_RUNS),$(BENCH_DIR),bench)
+
+# BENCH AT ROWS 8
+
+# The requirements plan on ROWS 8, so the bench is also built at 8 and runs
+# every run there. The build takes about a minute and all runs together
+# about ten seconds. The cases come from
+# python3 model/gen_cases.py 8 --out tests/cases/rows8.
+ROWS8_DIR := build/bench_rows8
+ROWS8_RUNS := $(BENCH_RUNS)
+ROWS8_CASES := tests/cases/rows8
+ROWS8_OPTIONS := -GROWS=8 +define+BENCH_ROWS
+
+$(ROWS8_DIR)/bench.stamp: FORCE
+	$(call stamp,$(BENCH_FILES) tools/sim.mk,bench $(ROWS8_OPTIONS))
+
+$(ROWS8_DIR)/obj/bench: $(ROWS8_DIR)/bench.stamp
+	$(call build_bench,$(ROWS8_DIR),$(BENCH_FILES),$(ROWS8_OPTIONS))
+
+bench_rows8: $(ROWS8_DIR)/obj/bench
+	@$(call bench_runs,$(ROWS8_DIR)/obj/bench +cases=$(ROWS8_CASES),$(ROWS8_RUNS),$(ROWS8_DIR),bench_rows8)
+
+# LINT
+
+# The bench's design files at every ROWS allowed. Any warning fails, and
+# tb/lint.vlt waives the intended ones one by one.
+LINT_ROWS := 4 6 8 10
+LINT_FILES := $(filter-out tb/lut_engine_tb.sv,$(BENCH_FILES))
+LINT_DIR := build/lint
+
+lint:
+	@mkdir -p $(LINT_DIR)
+	@passed=0; failed=0; \
+	for rows in $(LINT_ROWS); do \
+		log=$(LINT_DIR)/rows$$rows.log; \
+		if $(VERILATOR) --lint-only -Wall --top-module lut_engine -GROWS=$$rows tb/lint.vlt $(LINT_FILES) > $$log 2>&1 \
+			&& ! grep -qE '^%(Warning|Error)' $$log; then passed=$$((passed+1)); \
+		else failed=$$((failed+1)); echo "lint at ROWS $$rows failed, see $$log"; grep -E '^%(Warning|Error)' $$log; fi; \
+	done; \
+	echo "lint: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # MODEL AND OWN SCRIPTS
 
@@ -63,11 +105,11 @@ test_slack_gate:
 
 .PHONY: test_slack_gate
 
-test: test_slack_gate test_model test_check_floorplan test_ir_instances test_ir_maps test_power_ratio test_scan_shift test_four_state test_vt_share bench \
-	busy_check test_busy_check
-	@echo "12 passed, 0 failed"
+test: test_slack_gate test_model lint test_check_floorplan test_ir_instances test_ir_maps test_power_ratio test_scan_shift \
+	test_four_state test_vt_share bench bench_rows8 busy_check test_busy_check
+	@echo "14 passed, 0 failed"
 
-.PHONY: bench test_model test_ir_instances ir_instances test
+.PHONY: bench bench_rows8 lint test_model test_ir_instances ir_instances test
 
 # HAND-OFF STIMULUS
 

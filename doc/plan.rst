@@ -10,7 +10,7 @@ Sizing parameter
 
 ``ROWS`` is the number of PE rows per tile. It is a parameter of both ``lut_tile`` and ``lut_engine``, even, and allowed from 4 to 10. The requirements plan on 8. A trial synthesis at 8 and at 10 (runs/trial_synthesis.rst) set it to 10, which is the design value. Figures that depend on ROWS keep their formula, and a value at 8 is kept only where it shows what the trial compared. ``LANES`` = ceil(ROWS/8) is the number of table lanes, 2 at ROWS = 10. ROWS must be even because a 64-bit activation beat holds two chunks and a K-step must start on a beat boundary.
 
-The RTL default and the committed vector files (tests/cases) are at ROWS = 10. ``model/gen_cases.py`` takes ROWS as its argument.
+The RTL default is ROWS = 10. ``model/gen_cases.py`` writes the committed vector files for the ROWS given as its argument: tests/cases holds them at ROWS = 10 (``python3 model/gen_cases.py 10``) and tests/cases/rows8 at ROWS = 8 (``python3 model/gen_cases.py 8 --out tests/cases/rows8``).
 
 The requirements estimate about 30,000 cells per tile and 30,000 at the top. ROWS = 10 is the largest value allowed and comes nearest to that estimate. The synthesized counts at ROWS = 10 below are now the planned sizes. Nothing was padded and nothing was cut to approach the estimates, and both levels stay far below the ceiling of 60,000 cells.
 
@@ -457,7 +457,7 @@ The top-level testbench is written from the interface specification by someone o
 ===========  ========================================================================================================
 run          checks
 ===========  ========================================================================================================
-extremes     vector cases r1_b1, r1_b4, r1_pos_b1 and rand_b2 against their result files
+extremes     vector cases r1_b1_n1, r1_b1, r1_b4, r1_pos_b1 and rand_b2 against their result files
 sustained    B = 2, narrow activation distribution, K·B ≥ 9, prints ``FIGURE throughput_pct N``
 virus        B = 1, random activations, index beats each the complement of the one before from a random beat at each K-step, K ≥ 9, prints ``FIGURE throughput_pct N``
 planes       eight jobs back to back over every B from 1 to 4, with the next job's beats waiting at the ports
@@ -470,6 +470,10 @@ reset_apb    ``apb_rst_n`` alone in every phase of a transfer, first access afte
 reset_both   both resets from a random start state
 scan_clock   ``test_mode`` = 1 and ``scan_en`` = 0, both trees on ``scan_clk``, APB, resets and two jobs
 ===========  ========================================================================================================
+
+The bench takes ROWS as a parameter, and a bench built with ``BENCH_ROWS`` defined passes it to the design (netlists have no parameters, so sign-off's bench leaves the design at its default). ``make test`` builds it at ROWS = 10 and at ROWS = 8, the value the requirements plan on, and runs all twelve runs at both, each on the vector files of its own ROWS. At ROWS = 8 the case r1_b1_n1 (every activation −128, every index 8, B = K = N = 1) must give 4,096 on every output channel.
+
+``make lint`` lints the top's RTL with the bench's cell models at ROWS 4, 6, 8 and 10 with every Verilator warning enabled, and fails on any warning. The intended warnings are waived one by one in ``tb/lint.vlt``, each by rule, file and message, with its reason. A tile built at a ROWS other than the top's shows there as width warnings on its table and index ports.
 
 All runs carry a handshake monitor that fails any transfer at an edge where its domain's reset is asserted, and an assertion that ``idx_ready`` stays high from a job's first to its last accepted index beat whenever K·B ≥ 9 and every source and the sink are ready. Only ``sustained`` and ``virus`` print the throughput figure, since sign-off requires 100 in every run that prints it. All twelve runs pass at ROWS = 10 in the simulator and in the sign-off bench check, and both throughput figures are 100. Sign-off power and IR use the ``virus`` run, which must draw at least 1.3 times the standard-cell power of ``sustained``.
 

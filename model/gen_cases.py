@@ -35,6 +35,7 @@ def cases(rows):
     all_negative = (1, 1, 1, 1)
     all_positive = (0, 0, 0, 0)
     return {
+        "r1_b1_n1": uniform_case(rows, 1, 1, 1, -128, all_negative),
         "r1_b1": uniform_case(rows, 1, 1, 2, -128, all_negative),
         "r1_b4": uniform_case(rows, 4, 1, 2, -128, all_negative),
         "r1_pos_b1": uniform_case(rows, 1, 1, 2, 127, all_positive),

@@ -11,6 +11,10 @@ import lut_model as model
 MODEL_DIRECTORY = pathlib.Path(__file__).resolve().parent
 CASES = MODEL_DIRECTORY.parent / "tests" / "cases"
 
+# The design value's cases at the top, other ROWS in folders of their own
+CASE_FOLDERS = {10: CASES, 8: CASES / "rows8"}
+CASE_NAMES = ["r1_b1_n1", "r1_b1", "r1_b4", "r1_pos_b1", "rand_b2"]
+
 
 def constant_job(rows, planes, ksteps, blocks, activation, signs):
     act_beats = [model.pack_act([activation] * 8)] * (blocks * model.act_beats_per_block(rows, ksteps))
@@ -298,22 +302,26 @@ def read_memh(path):
     return [int(line, 16) for line in path.read_text().splitlines() if line and not line.startswith("//")]
 
 
-def test_committed_cases_are_current(tmp_path):
-    rows = read_memh(CASES / "r1_b1_cfg.memh")[3]
+@pytest.mark.parametrize("rows", CASE_FOLDERS)
+def test_committed_cases_are_current(rows, tmp_path):
+    folder = CASE_FOLDERS[rows]
     subprocess.run([sys.executable, str(MODEL_DIRECTORY / "gen_cases.py"), str(rows), "--out", str(tmp_path)],
                    check=True, capture_output=True)
     generated = sorted(path.name for path in tmp_path.glob("*.memh"))
-    assert generated == sorted(path.name for path in CASES.glob("*.memh"))
+    assert generated == sorted(path.name for path in folder.glob("*.memh"))
     for name in generated:
-        assert (tmp_path / name).read_text() == (CASES / name).read_text(), name
+        assert (tmp_path / name).read_text() == (folder / name).read_text(), name
 
 
-@pytest.mark.parametrize("name", ["r1_b1", "r1_b4", "r1_pos_b1", "rand_b2"])
-def test_case_files_agree_with_model(name):
-    planes, ksteps, blocks, rows = read_memh(CASES / f"{name}_cfg.memh")
-    act_beats = read_memh(CASES / f"{name}_act.memh")
-    idx_beats = read_memh(CASES / f"{name}_idx.memh")
-    results = read_memh(CASES / f"{name}_res.memh")
+@pytest.mark.parametrize("rows", CASE_FOLDERS)
+@pytest.mark.parametrize("name", CASE_NAMES)
+def test_case_files_agree_with_model(rows, name):
+    folder = CASE_FOLDERS[rows]
+    planes, ksteps, blocks, written_rows = read_memh(folder / f"{name}_cfg.memh")
+    assert written_rows == rows
+    act_beats = read_memh(folder / f"{name}_act.memh")
+    idx_beats = read_memh(folder / f"{name}_idx.memh")
+    results = read_memh(folder / f"{name}_res.memh")
     assert len(act_beats) == blocks * ksteps * rows // 2
     assert len(idx_beats) == blocks * 8 * ksteps * planes
     assert len(results) == 64 * blocks

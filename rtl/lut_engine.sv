@@ -234,7 +234,9 @@ module lut_engine #(
       .tile_data (tile_idx_data)
     );
 
-    lut_tile u_tile (
+    lut_tile #(
+      .ROWS (ROWS)
+    ) u_tile (
       .clk       (core_clk),
       .rst_n     (tile_rst_n),
       .scan_en   (scan_en),

@@ -1,10 +1,11 @@
 # FLAT TIMING
 
 # These targets always time the top with its tiles, whatever LEVEL says, and
-# an ECO's top with the tile of the same ECO.
-FLAT_DIR := build/flat_timing$(ECO_SUFFIX)
-FLAT_TOP := build/lut_engine$(ECO_SUFFIX)
-FLAT_TILE := build/lut_tile$(ECO_SUFFIX)
+# an ECO's top with the tile of the same ECO and ROWS.
+FLAT_ROWS := $(if $(ROWS),-rows$(ROWS))
+FLAT_DIR := build/flat_timing$(FLAT_ROWS)$(ECO_SUFFIX)
+FLAT_TOP := build/lut_engine$(FLAT_ROWS)$(ECO_SUFFIX)
+FLAT_TILE := build/lut_tile$(FLAT_ROWS)$(ECO_SUFFIX)
 FLAT_CORNERS := SS FF
 FLAT_MODE_SDC := constraints/lut_engine_func.sdc
 FLAT_TILE_SDC := constraints/lut_tile.sdc

@@ -3,7 +3,7 @@
 module lut_engine_tb;
 
   // SIZES
-  localparam int ROWS = 10;                     // kept equal to the design default, compared with INFO
+  parameter int ROWS = 10;                      // passed to the design, compared with INFO
   localparam int TILES = 8;
   localparam int COLUMNS = 4;
   localparam int SLOTS = 8;
@@ -68,7 +68,15 @@ module lut_engine_tb;
   logic apb_pready;
   logic apb_pslverr;
 
+  // Netlists have no parameters, so only a bench built with BENCH_ROWS
+  // passes ROWS to the design, and INFO shows any mismatch.
+`ifdef BENCH_ROWS
+  lut_engine #(
+    .ROWS (ROWS)
+  ) dut (
+`else
   lut_engine dut (
+`endif
     .clk         (clk_pin),
     .apb_clk     (apb_clk_pin),
     .scan_clk    (scan_clk),
@@ -101,6 +109,7 @@ module lut_engine_tb;
 
   // RUN CONTROL
   string test_name = "";
+  string case_folder = "tests/cases";
   int unsigned seed = 1;
   real period_ns = 0.709;
   int clk_period_ps = 709;
@@ -530,7 +539,9 @@ module lut_engine_tb;
   logic [95:0] case_res [1024];
 
   function automatic bit load_case(input string name, output int planes, output int ksteps, output int blocks);
-    $readmemh({"tests/cases/", name, "_cfg.memh"}, case_cfg);
+    string stem;
+    stem = {case_folder, "/", name};
+    $readmemh({stem, "_cfg.memh"}, case_cfg);
     planes = int'(case_cfg[0]);
     ksteps = int'(case_cfg[1]);
     blocks = int'(case_cfg[2]);
@@ -543,9 +554,9 @@ module lut_engine_tb;
       fail($sformatf("case %s: B %0d K %0d N %0d is beyond the bench's case buffers", name, planes, ksteps, blocks));
       return 1'b0;
     end
-    $readmemh({"tests/cases/", name, "_act.memh"}, case_act, 0, blocks * ksteps * ACT_PER_KSTEP - 1);
-    $readmemh({"tests/cases/", name, "_idx.memh"}, case_idx, 0, blocks * ksteps * planes * SLOTS - 1);
-    $readmemh({"tests/cases/", name, "_res.memh"}, case_res, 0, blocks * BLOCK_RESULTS - 1);
+    $readmemh({stem, "_act.memh"}, case_act, 0, blocks * ksteps * ACT_PER_KSTEP - 1);
+    $readmemh({stem, "_idx.memh"}, case_idx, 0, blocks * ksteps * planes * SLOTS - 1);
+    $readmemh({stem, "_res.memh"}, case_res, 0, blocks * BLOCK_RESULTS - 1);
     return 1'b1;
   endfunction
 
@@ -1332,7 +1343,7 @@ module lut_engine_tb;
 
   // TEST: EXTREMES
   task automatic test_extremes();
-    string case_names [4] = '{"r1_b1", "r1_b4", "r1_pos_b1", "rand_b2"};
+    string case_names [5] = '{"r1_b1_n1", "r1_b1", "r1_b4", "r1_pos_b1", "rand_b2"};
     watchdog_cycles = 30000;
     act_fill = 1'b1;
     idx_fill = 1'b1;
@@ -1989,11 +2000,14 @@ module lut_engine_tb;
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("cases=%s", case_folder));
     test_mode = test_name == "scan_clock";
     clk_period_ps = test_mode ? SCAN_PERIOD_PS : int'(period_ns * 1000.0);
     clk_high_ps = clk_period_ps / 2;
     void'($urandom(seed));
     $display("test %s seed %0d clk period %0d ps ROWS %0d", test_name, seed, clk_period_ps, ROWS);
+    $display("ROWS %0d: INFO %h, %0d activation beats per K-step, %0d-bit index beat, drain span %0d cycles",
+             ROWS, INFO_VALUE, ACT_PER_KSTEP, IDX_WIDTH, DRAIN_SPAN);
     started = 1'b1;
 
     check_reference();
