@@ -242,8 +242,12 @@ proc move_crossing_gates {} {
 
 # A gate whose loads lie in both bands, such as a term that synthesis shared
 # between the sequencer and the drain collector, gets a copy in the far band
-# for its far loads, so that the crossing moves back to its inputs.
+# for its far loads, so that the crossing moves back to its inputs. An input
+# that an earlier copy drives takes that copy's original instead where the
+# original stands in the band of the new copy, or a chain of shared gates
+# (the reset's inverters) would cross the row once for each copy.
 set crossing_copies 0
+set crossing_originals {}
 
 proc clone_crossing_gates {} {
     set block [ord::get_db_block]
@@ -259,9 +263,10 @@ proc clone_crossing_gates {} {
             continue
         }
         set copy [odb::dbInst_create $block [$inst getMaster] crossing_copy[incr ::crossing_copies]]
+        dict set ::crossing_originals [$copy getName] [$inst getName]
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+                [$copy findITerm [[$iterm getMTerm] getName]] connect [same_band_source [$iterm getNet] [expr {!$driver_north}] $middle]
             }
         }
         set output [odb::dbNet_create $block [$copy getName]_net]
@@ -276,6 +281,28 @@ proc clone_crossing_gates {} {
         incr cloned
     }
     return $cloned
+}
+
+# The net that carries the same signal as net from a driver in the given
+# band: the output of the original of the copy that drives net, where that
+# original stands there, else net itself.
+proc same_band_source {net north middle} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set name [[$iterm getInst] getName]
+        if {![dict exists $::crossing_originals $name]} {
+            return $net
+        }
+        set original [[ord::get_db_block] findInst [dict get $::crossing_originals $name]]
+        if {$original eq "NULL" || ([lindex [$original getLocation] 1] > $middle) != $north} {
+            return $net
+        }
+        set output [[$original findITerm [[$iterm getMTerm] getName]] getNet]
+        return [expr {$output eq "NULL" ? $net : $output}]
+    }
+    return $net
 }
 
 # Middle of the column nearest the run from the driver to its far loads: a
@@ -312,11 +339,19 @@ proc plant_crossings {driver_cell receiver_cell} {
     set dbu [$block getDbUnitsPerMicron]
     lassign [band_edges] middle north_edge south_edge
     set planted {}
+
+    # Which nets leave a register is decided before any is planted, since a
+    # receiver placed on a net makes its loads look like gates.
+    set chosen {}
     foreach crossing [crossing_nets] {
         lassign $crossing net driver near far driver_north
         if {[$net isDoNotTouch] || ($driver ne "NULL" && ![is_launch [$driver getInst]])} {
             continue
         }
+        lappend chosen $crossing
+    }
+    foreach crossing $chosen {
+        lassign $crossing net driver near far driver_north
         set far [lmap iterm $far {expr {[[$iterm getInst] isDoNotTouch] ? [continue] : $iterm}}]
         if {[llength $far] == 0} {
             continue
