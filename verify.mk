@@ -106,8 +106,8 @@ test_slack_gate:
 .PHONY: test_slack_gate
 
 test: test_slack_gate test_model lint test_check_floorplan test_ir_instances test_ir_maps test_power_ratio test_scan_shift \
-	test_four_state test_vt_share bench bench_rows8 busy_check test_busy_check
-	@echo "14 passed, 0 failed"
+	test_four_state test_vt_share bench bench_rows8 busy_check test_busy_check reset_order
+	@echo "15 passed, 0 failed"
 
 .PHONY: bench bench_rows8 lint test_model test_ir_instances ir_instances test
 
@@ -174,6 +174,37 @@ test_busy_check: $(BUSY_DIR)/obj/bench
 	@echo "test_busy_check: 1 passed, 0 failed"
 
 .PHONY: busy_check test_busy_check
+
+# RESET ORDER FROM A POWER-UP STATE
+
+# Both resets, in either order or together, must leave the reset state
+# whatever state the logic came up in (Engine interface, Resets). The runs
+# start the APB side of the crossing in each state with a write of 1 to CTRL
+# requested, which no port can set, so a module bound into the bench sets it
+# at time zero and builds into a bench of its own. A run passes with the
+# bench's pass and the module's line that shows the state it set.
+CROSSING_DIR := build/bench_crossing
+CROSSING_STATES := IDLE WAIT DONE SKIP
+CROSSING_ORDERS := core apb both
+
+$(CROSSING_DIR)/bench.stamp: FORCE
+	$(call stamp,$(BENCH_FILES) tb/crossing_start.sv tools/sim.mk,crossing)
+
+$(CROSSING_DIR)/obj/bench: $(CROSSING_DIR)/bench.stamp
+	$(call build_bench,$(CROSSING_DIR),$(BENCH_FILES) tb/crossing_start.sv)
+
+reset_order: $(CROSSING_DIR)/obj/bench
+	@passed=0; failed=0; \
+	for state in $(CROSSING_STATES); do for order in $(CROSSING_ORDERS); do \
+		log=$(CROSSING_DIR)/$${state}_$$order.log; \
+		$(call run_bench,$(CROSSING_DIR)/obj/bench +crossing_state=$$state +first_reset=$$order,reset_order,$$log); \
+		if [ "$$(grep -E '^BENCH (PASS|FAIL)' $$log | tail -1)" = "BENCH PASS" ] && ! grep -qE '^%Error|Assertion failed' $$log \
+			&& grep -q "^crossing_start: state $$state, req 1," $$log; then passed=$$((passed+1)); \
+		else failed=$$((failed+1)); echo "reset_order from $$state, first reset $$order, failed, see $$log"; fi; \
+	done; done; \
+	echo "reset_order: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+.PHONY: reset_order
 
 # POWER RATIO
 

@@ -119,7 +119,8 @@ set_false_path -hold -from [get_ports apb_rst_n]
 # a two-flop synchronizer before anything reads the data it qualifies, so these
 # paths need no clocked check. They are bounded by one core period, which keeps
 # a held word and its flag within one core cycle of each other, and have no
-# hold check because the held values are stable for several cycles.
+# hold check because a held word loads only before its flag rises and stays
+# until the next request. The core reset blocks a load of the read data.
 set apb_to_core [get_cells {u_cfg_cdc.req* u_cfg_cdc.access_*}]
 set core_to_apb [get_cells {u_cfg_cdc.ack* u_cfg_cdc.rdata_hold* u_cfg_cdc.error_hold*}]
 set_max_delay -ignore_clock_latency 709 -from $apb_to_core -to [get_clocks clk]

@@ -221,7 +221,7 @@ APB reset alone
 - A transfer can still end at edges c1 and c1+1. None ends from c1+2 to d1+2.
 - A transfer pending at c1+2 is abandoned. The core performs a request in one cycle once it sees it, so a write may or may not have taken effect. If the master still holds the access phase after release, it ends with PSLVERR. Software reads STATUS (and the register it wrote) afterwards.
 
-Both resets give the union of the two. Their order and overlap are free.
+Both resets give the union of the two. Their order and overlap are free. Whatever the state at power-up, once both resets have been applied, in either order, the core holds no request from before them.
 
 First access after a reset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -257,7 +257,7 @@ STATUS read while a job ends                               BUSY and JOBS_DONE fr
 APB transfer while the core is in reset                    PSLVERR, no effect
 access phase without a seen setup phase                    PSLVERR, not forwarded to the core, so a START is never performed twice
 APB reset during a pending transfer                        abandoned, may or may not have taken effect, software reads STATUS
-core reset during a pending transfer                       PSLVERR, or normal if the core answered first, and the registers hold reset values afterwards
+core reset during a pending transfer                       PSLVERR, or normal with the answer given before the reset if the core answered first, and the registers hold reset values afterwards
 core reset in mid-job                                      job aborted, no further result beats, BUSY = 0 and JOBS_DONE = 0, a new job needs START
 beats offered outside a job or before START                not taken
 late activations                                           index port stalls, results unchanged

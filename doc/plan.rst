@@ -465,7 +465,7 @@ stalls       seven jobs with random valid and ready rates on both sources and th
 drain_stall  back-pressure (``res_ready`` low 1, 3, 20 cycles near block ends) and the block period at K·B = 8, 9, 10
 late_act     activations held back, so tables and the swap rule wait for them
 apb          every PSLVERR case, reads of every register, configuration while busy
-reset_core   ``rst_n`` alone in mid-traffic, at minimum length, first access after release
+reset_core   ``rst_n`` alone in mid-traffic, at minimum length, first access after release, and under a pending read or write during a job
 reset_apb    ``apb_rst_n`` alone in every phase of a transfer, first access after release
 reset_both   both resets from a random start state
 scan_clock   ``test_mode`` = 1 and ``scan_en`` = 0, both trees on ``scan_clk``, APB, resets and two jobs
@@ -476,6 +476,10 @@ The bench takes ROWS as a parameter, and a bench built with ``BENCH_ROWS`` defin
 ``make lint`` lints the top's RTL with the bench's cell models at ROWS 4, 6, 8 and 10 with every Verilator warning enabled, and fails on any warning. The intended warnings are waived one by one in ``tb/lint.vlt``, each by rule, file and message, with its reason. A tile built at a ROWS other than the top's shows there as width warnings on its table and index ports.
 
 All runs carry a handshake monitor that fails any transfer at an edge where its domain's reset is asserted, and an assertion that ``idx_ready`` stays high from a job's first to its last accepted index beat whenever K·B ≥ 9 and every source and the sink are ready. Only ``sustained`` and ``virus`` print the throughput figure, since sign-off requires 100 in every run that prints it. All twelve runs pass at ROWS = 10 in the simulator and in the sign-off bench check, and both throughput figures are 100. Sign-off power and IR use the ``virus`` run, which must draw at least 1.3 times the standard-cell power of ``sustained``.
+
+The ``reset_core`` run also resets the core under a read of KSTEPS, a read of STATUS and a refused write of BLOCKS, each pending during a job, with the fall of ``rst_n`` stepped from the transfer's setup phase to past the core's answer. Each must end with PSLVERR or with the core's answer, and the registers must read their reset values afterwards.
+
+A thirteenth test, ``reset_order``, applies the two resets one after the other in either order, or together with ``rst_n`` released first. It then checks the reset values, that ``act_ready`` and ``idx_ready`` stay low without a START, and a job. ``make reset_order`` runs it in a bench of its own, in which a bound module starts the APB side of the configuration crossing in each of its four states with a write of 1 to CTRL requested, a power-up state that no port can set. It is not among the sign-off runs, because sign-off allows twelve.
 
 Sign-off's mutant check catches every one of its 30 mutants at the top and 19 of its 20 control mutants (run 36). The survivor holds the reset of the sideband pipes of one tile column at 1, so that the valid, swap, first and last stages are not cleared. The pipes shift in the tile's port registers every cycle, and those are cleared by the same reset, so the shortest legal core reset of 64 cycles flushes all nine stages with zeros. No run that keeps to the reset's minimum length can tell the mutant from the design, and we list it here rather than write a test that breaks that rule.
 

@@ -117,6 +117,7 @@ module cfg_cdc (
       case (state)
         IDLE: begin
           setup_seen <= (setup_phase & core_running) | (setup_seen & sel_q);
+          req        <= 1'b0;
           if (refuse) begin
             state <= DONE;
           end else if (issue) begin
@@ -132,10 +133,12 @@ module cfg_cdc (
         end
         DONE: begin
           setup_seen <= 1'b0;
+          req        <= 1'b0;
           state      <= SKIP;
         end
         // The input registers still show the finished access phase here.
         SKIP: begin
+          req   <= 1'b0;
           state <= IDLE;
         end
       endcase
@@ -171,7 +174,9 @@ module cfg_cdc (
     .q   (req_seen)
   );
 
-  assign access = req_seen & ~ack;
+  // The core reset gates the access, so the hold registers keep the answer
+  // that the APB side may be taking while the core is in reset.
+  assign access = req_seen & ~ack & rst_n;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

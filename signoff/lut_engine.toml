@@ -133,4 +133,4 @@ reason = "the access is held from before the request rises until the acknowledge
 [[crossing]]
 scheme = "qualified"
 from = ["u_cfg_cdc.rdata_hold", "u_cfg_cdc.error_hold"]
-reason = "read data and error are held from before the acknowledge rises until the next request, and the APB side reads them only after its synchronized acknowledge"
+reason = "read data and error load only at an access, which the core reset blocks, so they are held from before the acknowledge rises until the next request, in reset too, and the APB side reads them only after its synchronized acknowledge"

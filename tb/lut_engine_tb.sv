@@ -110,6 +110,7 @@ module lut_engine_tb;
   // RUN CONTROL
   string test_name = "";
   string case_folder = "tests/cases";
+  string first_reset = "core";
   int unsigned seed = 1;
   real period_ns = 0.709;
   int clk_period_ps = 709;
@@ -1195,6 +1196,40 @@ module lut_engine_tb;
     wait_core_out_of_reset();
   endtask
 
+  // One reset after the other, or both low with rst_n released first. The
+  // reset that waits is held inactive from time zero, so the logic behind it
+  // starts from its power-up state.
+  task automatic power_up_in_order(input string first);
+    case (first)
+      "core": begin
+        apb_rst_n = 1'b1;
+        core_reset_pulse();
+        wait_core_out_of_reset();
+        wait_cycles(pick(1, 20));
+        apb_reset_pulse();
+      end
+      "apb": begin
+        rst_n = 1'b1;
+        apb_reset_pulse();
+        wait (!apb_in_reset);
+        wait_apb_cycles(pick(1, 4));
+        core_reset_pulse();
+      end
+      "both": begin
+        wait (core_reset_cycles >= CORE_RESET_CLK_CYCLES && apb_view_cycles >= CORE_RESET_APB_CYCLES);
+        to_safe_time();
+        rst_n = 1'b1;
+        wait_core_out_of_reset();
+        wait_cycles(pick(1, 20));
+        to_safe_time();
+        apb_rst_n = 1'b1;
+      end
+      default: fail($sformatf("unknown +first_reset=%s, expected core, apb or both", first));
+    endcase
+    wait_apb_out_of_reset();
+    wait_core_out_of_reset();
+  endtask
+
   task automatic check_info();
     logic [31:0] rdata;
     bit slverr;
@@ -1636,7 +1671,7 @@ module lut_engine_tb;
     int offset;
     int value;
     int initial_results;
-    watchdog_cycles = 90000;
+    watchdog_cycles = 160000;
     act_fill = 1'b1;
     idx_fill = 1'b1;
 
@@ -1720,10 +1755,140 @@ module lut_engine_tb;
       sampled_around_release(1'b1, offset);
     expect_reset_values();
 
+    // Reset under a transfer that waits on a running job
+    reset_under_transfers();
+
     // Streams restart at a job boundary
     run_job(2, 5, 2);
     run_job(4, 1, 1);
     apb_expect(STATUS, status_word(2, 1'b0));
+  endtask
+
+  // CORE RESET UNDER A PENDING TRANSFER
+  // A job of LONG_KSTEPS cannot end within the run, so BUSY stays 1 until the
+  // core reset. The transfer must end with PSLVERR or with the answer that
+  // the core gave before its reset, wherever the reset falls.
+  localparam logic [15:0] LONG_KSTEPS = 16'h7B52;
+
+  typedef enum int {PENDING_KSTEPS, PENDING_STATUS, PENDING_BLOCKS} pending_kind_e;
+
+  typedef struct {
+    int resets;
+    int refused;
+    int answered;
+    longint last_refused;
+    longint first_answered;
+  } pending_tally_t;
+
+  pending_tally_t pending_tally [3];
+
+  function automatic string pending_name(input pending_kind_e kind);
+    case (kind)
+      PENDING_KSTEPS: return "read of KSTEPS";
+      PENDING_STATUS: return "read of STATUS";
+      default: return "write of 7 to BLOCKS";
+    endcase
+  endfunction
+
+  task automatic reset_under_transfer(input pending_kind_e kind, input int offset_ps);
+    logic [31:0] rdata;
+    logic [31:0] answer;
+    bit slverr;
+    int setup_edge;
+    longint setup_ps;
+    longint fall_ps;
+    string situation;
+    job_t job;
+    logic [11:0] addresses [4] = '{KSTEPS, BLOCKS, PLANES, STATUS};
+    logic [31:0] values [4] = '{32'd1, 32'd1, 32'd1, 32'd0};
+
+    // A finished job first, so that STATUS has a count to keep
+    res_ready_pct = 100;
+    if (kind == PENDING_STATUS) begin
+      build_job(1, 1, 1, ACT_UNIFORM, IDX_UNIFORM);
+      job = pending_jobs.pop_front();
+      open_job(job);
+      apb_write(CTRL, 32'd1);
+      wait_job_done(job_cycle_limit(job));
+    end
+    answer = (kind == PENDING_STATUS) ? status_word(jobs_done, 1'b1) : 32'(LONG_KSTEPS);
+
+    res_ready_pct = 0;
+    apb_write(KSTEPS, 32'(LONG_KSTEPS));
+    apb_write(CTRL, 32'd1);
+
+    // Launched at the edge after next, so the setup phase is sampled at setup_edge
+    @(posedge apb_clk);
+    #1;
+    setup_edge = apb_edges + 3;
+    if (kind == PENDING_BLOCKS)
+      apb_queue(1'b1, BLOCKS, 32'd7, 4'hF, 1'b0, 1'b0, setup_edge - 1);
+    else
+      apb_queue(1'b0, (kind == PENDING_STATUS) ? STATUS : KSTEPS, '0, 4'h0, 1'b0, 1'b0, setup_edge - 1);
+    fork
+      apb_collect(rdata, slverr);
+      begin
+        wait (apb_edges == setup_edge);
+        setup_ps = now_ps();
+        #(offset_ps * 1ps);
+        to_safe_time();
+        fall_ps = now_ps() - setup_ps;
+        rst_n = 1'b0;
+        wait (core_reset_cycles >= CORE_RESET_CLK_CYCLES && apb_view_cycles >= CORE_RESET_APB_CYCLES);
+        to_safe_time();
+        rst_n = 1'b1;
+      end
+    join
+
+    situation = $sformatf("rst_n fell %0d ps after the setup phase of a %s during a job", fall_ps, pending_name(kind));
+    pending_tally[kind].resets++;
+    if (slverr) begin
+      pending_tally[kind].refused++;
+      pending_tally[kind].last_refused = fall_ps;
+    end else if (kind != PENDING_BLOCKS && rdata === answer) begin
+      if (pending_tally[kind].answered++ == 0)
+        pending_tally[kind].first_answered = fall_ps;
+    end else begin
+      fail($sformatf("%s: ended with %h and no PSLVERR, expected PSLVERR%s", situation, rdata,
+                     (kind == PENDING_BLOCKS) ? "" : $sformatf(" or %h", answer)));
+    end
+
+    wait_core_out_of_reset();
+    wait_apb_out_of_reset();
+    foreach (addresses[n]) begin
+      apb_read(addresses[n], rdata, slverr);
+      if (slverr || rdata !== values[n])
+        fail($sformatf("%s: %h read %h (PSLVERR %b) after the reset, expected %h", situation, addresses[n], rdata,
+                       slverr, values[n]));
+    end
+  endtask
+
+  // Every 2.5 ns from the setup phase to past the answer, and every 250 ps
+  // around the third APB edge after it, which first samples the acknowledge.
+  task automatic reset_under_transfers();
+    int offsets [$];
+    for (int offset = 0; offset <= 27500; offset += 2500)
+      offsets.push_back(offset);
+    for (int offset = 13500; offset <= 17500; offset += 250)
+      if (offset % 2500 != 0)
+        offsets.push_back(offset);
+    offsets.sort();
+
+    act_fill = 1'b0;
+    idx_fill = 1'b0;
+    apb_idle_pct = 0;
+    foreach (offsets[n])
+      for (int kind = 0; kind < 3; kind++)
+        reset_under_transfer(pending_kind_e'(kind), offsets[n]);
+    foreach (pending_tally[kind])
+      $display("core reset under a %s: %0d resets, %0d ended with PSLVERR (the last at %0d ps), %0d with the core's answer%s",
+               pending_name(pending_kind_e'(kind)), pending_tally[kind].resets, pending_tally[kind].refused,
+               pending_tally[kind].last_refused, pending_tally[kind].answered,
+               (pending_tally[kind].answered > 0) ? $sformatf(" (the first at %0d ps)", pending_tally[kind].first_answered) : "");
+    act_fill = 1'b1;
+    idx_fill = 1'b1;
+    res_ready_pct = 100;
+    apb_idle_pct = 50;
   endtask
 
   // Setup phase sampled at the edge `offset` after the first APB edge that
@@ -1956,6 +2121,37 @@ module lut_engine_tb;
     apb_read(addr, rdata, slverr);
   endtask
 
+  // TEST: RESET ORDER
+  // After both resets in the order of +first_reset, from whatever state the
+  // logic came up in, the engine must hold its reset state until a START.
+  bit watch_ready = 1'b0;
+  int ready_high_cycles = 0;
+
+  always @(posedge clk)
+    if (watch_ready && (act_ready !== 1'b0 || idx_ready !== 1'b0))
+      ready_high_cycles++;
+
+  task automatic expect_ready_low(input int cycles);
+    ready_high_cycles = 0;
+    watch_ready = 1'b1;
+    wait_cycles(cycles);
+    watch_ready = 1'b0;
+    if (ready_high_cycles != 0)
+      fail($sformatf("act_ready or idx_ready high in %0d of %0d core cycles after both resets, with no START",
+                     ready_high_cycles, cycles));
+  endtask
+
+  task automatic test_reset_order();
+    watchdog_cycles = 20000;
+    expect_ready_low(100);
+    expect_reset_values();
+    expect_ready_low(100);
+    expect_reset_values();
+
+    run_job(2, 3, 2);
+    apb_expect(STATUS, status_word(1, 1'b0));
+  endtask
+
   // TEST: SCAN CLOCK
   // Test mode with scan_en low: both domains run on scan_clk alone, with
   // clk and apb_clk held low from power-up.
@@ -2011,7 +2207,12 @@ module lut_engine_tb;
     started = 1'b1;
 
     check_reference();
-    power_up(test_name == "reset_both");
+    if (test_name == "reset_order") begin
+      void'($value$plusargs("first_reset=%s", first_reset));
+      power_up_in_order(first_reset);
+    end else begin
+      power_up(test_name == "reset_both");
+    end
     check_info();
 
     case (test_name)
@@ -2027,6 +2228,7 @@ module lut_engine_tb;
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();
       "scan_clock": test_scan_clock();
+      "reset_order": test_reset_order();
       default: fail($sformatf("unknown test '%s'", test_name));
     endcase
 
