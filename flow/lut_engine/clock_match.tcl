@@ -457,9 +457,12 @@ proc trim_trunk {stage tiles} {
 # of SS and FF, a step of a few ps. Each leaf buffer below the group driver
 # does the same for its own registers, since one leaf of tile 3's index slice
 # stood 14 ps after another and put a boundary pair 20.4 ps apart. The
-# flavours share one footprint, so the routes stay as they are.
-proc trim_clock_branches {stage estimate} {
-    global clock_trim_cells
+# flavours share one footprint, so the routes stay as they are. Before
+# detailed routing a leaf may also take another size: the tree builder gave
+# one leaf of ten broadcast registers a BUFx24, 12 ps later at SS than its
+# group in the fastest flavour, and legalization follows the trim there.
+proc trim_clock_branches {stage estimate {resize 0}} {
+    global clock_trim_cells clock_buffers
     uplevel #0 $estimate
     lassign [tile_columns] tiles edges
     trim_trunk $stage $tiles
@@ -541,17 +544,20 @@ proc trim_clock_branches {stage estimate} {
             lappend leaf_before $best
             set touch [$inst isDoNotTouch]
             $inst setDoNotTouch 0
-            foreach other {L R SL} {
-                if {$other eq $flavour} {
-                    continue
-                }
-                $inst swapMaster [[ord::get_db] findMaster $base$other]
-                set moved [expr {[mean_arrival $probe ss clk] - $arrival}]
-                set fast_moved [expr {[mean_arrival $probe ff clk] - $fast_arrival}]
-                set miss [expr {max(abs($gap - $moved), abs($fast_gap - $fast_moved))}]
-                if {$miss < $best - 0.5} {
-                    set best_master $base$other
-                    set best $miss
+            set bases [expr {$resize ? [lmap buffer $clock_buffers {regsub {[^_]+$} $buffer {}}] : [list $base]}]
+            foreach size $bases {
+                foreach other {L R SL} {
+                    if {"$size$other" eq $kept} {
+                        continue
+                    }
+                    $inst swapMaster [[ord::get_db] findMaster $size$other]
+                    set moved [expr {[mean_arrival $probe ss clk] - $arrival}]
+                    set fast_moved [expr {[mean_arrival $probe ff clk] - $fast_arrival}]
+                    set miss [expr {max(abs($gap - $moved), abs($fast_gap - $fast_moved))}]
+                    if {$miss < $best - 0.5} {
+                        set best_master $size$other
+                        set best $miss
+                    }
                 }
             }
             $inst swapMaster [[ord::get_db] findMaster $best_master]

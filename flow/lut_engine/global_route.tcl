@@ -23,7 +23,7 @@ estimate_parasitics -global_routing
 # again on the routes.
 match_clock_branches global_route {estimate_parasitics -global_routing} \
     {global_route -start_incremental} {join_regions; detailed_placement; global_route -end_incremental}
-trim_clock_branches global_route {estimate_parasitics -global_routing}
+trim_clock_branches global_route {estimate_parasitics -global_routing} 1
 
 # The port budgets count from the register nearest the mean clock arrival,
 # which the routes move, so the constraints are read again on them.
