@@ -294,7 +294,7 @@ Slack is in ps from the flow's extraction of run 57 with the tree as built. Repa
 From release 1.3 every crossing runs register to register, with one planted span between:
 
 - The drain collector registers the credits, so they leave a register in the south band (Throughput and drain overlap above). Its block counter loads the configured count as it is, and the final-beat flag is the sequencer's ``tile_last`` register alone, so no logic is left between the bands on any path of the data flow.
-- Before the span is planted, the buffers that placement's repair put on a crossing net are taken out, a gate on a crossing goes to the band of the registers that it feeds (or, where these lie in both bands, of those that feed it), and a gate whose loads lie in both bands, such as a term that synthesis shared between the sequencer and the drain collector, is copied into the far band for its far loads. At release 1.3's first placement this took 396 buffers out, moved 3 gates and copied 13.
+- Before the span is planted, the buffers that placement's repair put on a crossing net are taken out, a gate on a crossing goes to the band of the registers that it feeds (or, where these lie in both bands, of those that feed it), and a gate whose loads lie in both bands, such as a term that synthesis shared between the sequencer and the drain collector, is copied into the far band for its far loads. A copy takes an input that an earlier copy drives from that copy's original instead, where the original stands in the new copy's band, so a chain of shared gates such as the reset's inverters crosses once. The nets to plant are chosen before any receiver is placed (runs/top_relayout.rst). At release 1.3's first placement this took 396 buffers out, moved 3 gates and copied 13.
 - Every net that then leaves a register, a tile pin or a port (or the inverter after a register's QN output) for the far band gets a driver at the edge of its own band and a receiver at the edge of the far band, both over the channel or outer margin nearest the run from the driver to its far loads. The receiver takes every far load and the driver takes only the receiver, so the span carries one wire. Both cells and the span are kept from repair and fixed once legalized (``flow/lut_engine/crossings.tcl``).
 - Repair during placement holds every functional crossing to the period less the 120 ps of skew allowed across the hierarchy, since ideal clocks see the two bands together and their trees are matched only to the tiles.
 
@@ -407,7 +407,7 @@ Clock tree
 - The trunk is our own: from the core mux at the centre of the north band, equal halving branches run along the band to one tap above each tile's clock pin, and each tap feeds a second tap in the south band below its tile. A tap drives its tile's pin directly.
 - The top's registers are grouped by tile column and band, and each clock gate is a branch of its own. A chain of delay cells in front of each branch matches its registers' mean arrival to the tile's port registers, which see the clock the middle of the tile view's shortest and longest clock tree paths after the pin, plus the offset of the port group that the branch faces. The tile's views give that offset for the index, broadcast and drain groups at each corner. The matching is done on the placement and again on the global routes, to within half a delay cell (9 ps). A branch later than its tile is fed from higher up the trunk.
 - The chains of the branches that face the tiles are SLVT delay cells. They slow down from FF to SS by 1.69 times, close to the tile's tree (1.66), where LVT cells slow down by 1.83 times and left such a branch 9 ps early at FF once it met its tile at SS.
-- The trunk's cells first take the threshold flavour that brings the eight tile clock pins closest together at the worse of SS and FF, since the broadcast registers face every tile. The cell of each facing chain nearest its group and each leaf buffer below the group driver then take the flavour that brings their registers nearest the tile. This trim is done on the global routes and again on the extracted routes, where it moves no wire.
+- The trunk's cells first take the threshold flavour that brings the eight tile clock pins closest together at the worse of SS and FF, since the broadcast registers face every tile. The cell of each facing chain nearest its group and each leaf buffer below the group driver then take the flavour that brings their registers nearest the tile. This trim is done on the global routes, where a leaf may also take another size of the tree's buffers ahead of legalization, and again on the extracted routes, where it keeps each cell's footprint and moves no wire.
 - Registers on paths from or to the data ports form groups of their own, matched like the rest, so that they stay within the port skew of 35.5 ps.
 - The core reset synchronizer leads its tile by 25 ps, because its paths to the drain counters at the far side of the tile row are the top's longest. It also reaches ``res_valid`` through the port's reset gate, so its lead stays within the port skew of 35.5 ps.
 - In shift both trees carry ``scan_clk``. A chain of delay cells on the APB mux's ``scan_clk`` input matches the APB tree to the core tree there, so the functional paths between the two trees hold in shift without buffers that would break their bound in function.
