@@ -32,8 +32,10 @@ if {$env(KEEP_MODULES) ne ""} {
 # DESIGN
 
 set options [list -top $top]
+# ROWS reaches the tile through the package lut_sizes, since the top
+# instantiates the hardened tile without a parameter.
 if {$env(ROWS) ne ""} {
-    lappend options -parameter ROWS=$env(ROWS)
+    lappend options -parameter ROWS=$env(ROWS) -define LUT_ROWS=$env(ROWS)
 }
 foreach box $env(BLACKBOXES) {
     lappend options -blackbox $box
@@ -96,35 +98,4 @@ puts $summary [format "area_um2 %.1f" $area]
 puts $summary [format "area_after_scan_swap_um2 %.1f" $scan_area]
 close $summary
 write_netlist -flat -paths $out/synth.v.next
-
-# BLACK BOX PARAMETERS
-
-# A black box is written with its parameters (OUT-019), which the timer and
-# the layout tools refuse. The hardened tile is built at the same ROWS as the
-# top, so each box instance loses its parameters once their value is seen to
-# match that build: the ROWS given to make, or else the tile's default.
-set rows $env(ROWS)
-if {$rows eq ""} {
-    set source [open [lsearch -inline $env(RTL_FILES) *lut_tile.sv]]
-    regexp {parameter\s+int\s+ROWS\s*=\s*(\d+)} [read $source] -> rows
-    close $source
-}
-set netlist [open $out/synth.v.next]
-set text [read $netlist]
-close $netlist
-foreach box $env(BLACKBOXES) {
-    set pattern "$box #\\(\\.ROWS\\(32'sh(\[0-9a-f\]+)\\)\\) "
-    foreach {match value} [regexp -all -inline $pattern $text] {
-        if {[scan $value %x] != $rows} {
-            error "$box is written with ROWS [scan $value %x], but the tile is built at ROWS $rows"
-        }
-    }
-    regsub -all $pattern $text "$box " text
-}
-if {[string first "#(" $text] >= 0} {
-    error "the netlist still holds a parameter"
-}
-set netlist [open $out/synth.v.next w]
-puts -nonewline $netlist $text
-close $netlist
 file rename -force $out/synth.v.next $out/synth.v

@@ -41,7 +41,7 @@ LIBERTY := $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib
 define run_equivalence
 	rm -rf $(2) && mkdir -p $(2)/in
 	$(SYNTHESIS) ref --top $(LEVEL) $(foreach lib,$(LIBERTY),--lib $(lib)) $(foreach box,$(BLACKBOXES),--blackbox $(box)) \
-		$(if $(ROWS),-G ROWS=$(ROWS)) --remove-port scan_out -o $(2)/in/ref.v --findings $(2)/in/findings.txt \
+		$(if $(ROWS),-G ROWS=$(ROWS) -D LUT_ROWS=$(ROWS)) --remove-port scan_out -o $(2)/in/ref.v --findings $(2)/in/findings.txt \
 		$(RTL_FILES) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
 	touch $(2)/in/ref.v.boxes
 	python3 tools/equivalence_netlist.py $(1) $(2)/in/netlist.v
