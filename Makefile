@@ -21,11 +21,11 @@ include tools/tools.mk
 
 # DESIGN BY LEVEL
 
-lut_tile_RTL := rtl/cg_icg.sv rtl/lut_pe.sv rtl/lut_acc.sv rtl/lut_tile.sv
+lut_tile_RTL := rtl/lut_sizes.sv rtl/cg_icg.sv rtl/lut_pe.sv rtl/lut_acc.sv rtl/lut_tile.sv
 lut_tile_KEEP := lut_pe lut_acc
 lut_tile_CLOCKS := clk
 
-lut_engine_RTL := rtl/sync_2ff.sv rtl/clk_mux.sv rtl/rst_sync.sv rtl/cg_icg.sv rtl/act_ingress.sv \
+lut_engine_RTL := rtl/lut_sizes.sv rtl/sync_2ff.sv rtl/clk_mux.sv rtl/rst_sync.sv rtl/cg_icg.sv rtl/act_ingress.sv \
 	rtl/table_builder.sv rtl/idx_ingress.sv rtl/seq_ctrl.sv rtl/drain_collect.sv rtl/cfg_cdc.sv \
 	rtl/apb_regs.sv rtl/lut_tile.sv rtl/lut_engine.sv
 lut_engine_BLACKBOXES := lut_tile

@@ -35,7 +35,7 @@ bench: $(BENCH_DIR)/obj/bench
 ROWS8_DIR := build/bench_rows8
 ROWS8_RUNS := $(BENCH_RUNS)
 ROWS8_CASES := tests/cases/rows8
-ROWS8_OPTIONS := -GROWS=8 +define+BENCH_ROWS
+ROWS8_OPTIONS := -GROWS=8 +define+BENCH_ROWS +define+LUT_ROWS=8
 
 $(ROWS8_DIR)/bench.stamp: FORCE
 	$(call stamp,$(BENCH_FILES) tools/sim.mk,bench $(ROWS8_OPTIONS))
@@ -48,21 +48,28 @@ bench_rows8: $(ROWS8_DIR)/obj/bench
 
 # LINT
 
-# The bench's design files at every ROWS allowed. Any warning fails, and
-# tb/lint.vlt waives the intended ones one by one.
+# The bench's design files at every ROWS allowed, with the top's parameter
+# and LUT_ROWS at that value. Any warning fails, and tb/lint.vlt waives the
+# intended ones one by one. A top set to 8 by its parameter alone, with the
+# tiles left at 10, must show at the tile ports.
 LINT_ROWS := 4 6 8 10
 LINT_FILES := $(filter-out tb/lut_engine_tb.sv,$(BENCH_FILES))
 LINT_DIR := build/lint
+lint_command = $(VERILATOR) --lint-only -Wall --top-module lut_engine $(1) tb/lint.vlt $(LINT_FILES)
 
 lint:
 	@mkdir -p $(LINT_DIR)
 	@passed=0; failed=0; \
 	for rows in $(LINT_ROWS); do \
 		log=$(LINT_DIR)/rows$$rows.log; \
-		if $(VERILATOR) --lint-only -Wall --top-module lut_engine -GROWS=$$rows tb/lint.vlt $(LINT_FILES) > $$log 2>&1 \
+		if $(call lint_command,-GROWS=$$rows +define+LUT_ROWS=$$rows) > $$log 2>&1 \
 			&& ! grep -qE '^%(Warning|Error)' $$log; then passed=$$((passed+1)); \
 		else failed=$$((failed+1)); echo "lint at ROWS $$rows failed, see $$log"; grep -E '^%(Warning|Error)' $$log; fi; \
 	done; \
+	log=$(LINT_DIR)/top_apart.log; \
+	$(call lint_command,-GROWS=8) > $$log 2>&1; \
+	if grep -qE "^%Warning-WIDTH.*'idx_data'" $$log; then passed=$$((passed+1)); \
+	else failed=$$((failed+1)); echo "lint of a top at ROWS 8 over tiles at 10 shows no width warning, see $$log"; fi; \
 	echo "lint: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # MODEL AND OWN SCRIPTS

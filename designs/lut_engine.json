@@ -1,6 +1,6 @@
 {
   "top": "lut_engine",
-  "files": ["rtl/cg_icg.sv", "rtl/sync_2ff.sv", "rtl/clk_mux.sv", "rtl/rst_sync.sv",
+  "files": ["rtl/lut_sizes.sv", "rtl/cg_icg.sv", "rtl/sync_2ff.sv", "rtl/clk_mux.sv", "rtl/rst_sync.sv",
             "rtl/lut_pe.sv", "rtl/lut_acc.sv", "rtl/lut_tile.sv",
             "rtl/act_ingress.sv", "rtl/table_builder.sv", "rtl/idx_ingress.sv", "rtl/seq_ctrl.sv",
             "rtl/drain_collect.sv", "rtl/cfg_cdc.sv", "rtl/apb_regs.sv", "rtl/lut_engine.sv"],

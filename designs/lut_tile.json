@@ -1,6 +1,7 @@
 {
   "top": "lut_tile",
   "files": [
+    "rtl/lut_sizes.sv",
     "rtl/cg_icg.sv",
     "rtl/lut_pe.sv",
     "rtl/lut_acc.sv",

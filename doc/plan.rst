@@ -8,7 +8,7 @@ The target is ASAP7 with one core clock ``clk`` of 709 ps (1.41 GHz) at SS, 0.63
 Sizing parameter
 ----------------
 
-``ROWS`` is the number of PE rows per tile. It is a parameter of both ``lut_tile`` and ``lut_engine``, even, and allowed from 4 to 10. The requirements plan on 8. A trial synthesis at 8 and at 10 (runs/trial_synthesis.rst) set it to 10, which is the design value. Figures that depend on ROWS keep their formula, and a value at 8 is kept only where it shows what the trial compared. ``LANES`` = ceil(ROWS/8) is the number of table lanes, 2 at ROWS = 10. ROWS must be even because a 64-bit activation beat holds two chunks and a K-step must start on a beat boundary.
+``ROWS`` is the number of PE rows per tile. It is a parameter of both ``lut_tile`` and ``lut_engine``, even, and allowed from 4 to 10. The requirements plan on 8. The hardened tile is instantiated without a parameter override, which sign-off requires of a hardened level, so both modules take their default from the package ``lut_sizes``, and the define ``LUT_ROWS`` sets it. ``make ... ROWS=N`` gives both levels N that way, and the top's parameter must stay at the package's value: a top set apart from its tiles shows in ``make lint`` as width warnings at the tile ports. A trial synthesis at 8 and at 10 (runs/trial_synthesis.rst) set it to 10, which is the design value. Figures that depend on ROWS keep their formula, and a value at 8 is kept only where it shows what the trial compared. ``LANES`` = ceil(ROWS/8) is the number of table lanes, 2 at ROWS = 10. ROWS must be even because a 64-bit activation beat holds two chunks and a K-step must start on a beat boundary.
 
 The RTL default is ROWS = 10. ``model/gen_cases.py`` writes the committed vector files for the ROWS given as its argument: tests/cases holds them at ROWS = 10 (``python3 model/gen_cases.py 10``) and tests/cases/rows8 at ROWS = 8 (``python3 model/gen_cases.py 8 --out tests/cases/rows8``).
 
@@ -471,7 +471,7 @@ reset_both   both resets from a random start state
 scan_clock   ``test_mode`` = 1 and ``scan_en`` = 0, both trees on ``scan_clk``, APB, resets and two jobs
 ===========  ========================================================================================================
 
-The bench takes ROWS as a parameter, and a bench built with ``BENCH_ROWS`` defined passes it to the design (netlists have no parameters, so sign-off's bench leaves the design at its default). ``make test`` builds it at ROWS = 10 and at ROWS = 8, the value the requirements plan on, and runs all twelve runs at both, each on the vector files of its own ROWS. At ROWS = 8 the case r1_b1_n1 (every activation −128, every index 8, B = K = N = 1) must give 4,096 on every output channel.
+The bench takes ROWS as a parameter, and a bench built with ``BENCH_ROWS`` defined passes it to the top (netlists have no parameters, so sign-off's bench leaves the design at its default). The ROWS = 8 bench also sets ``LUT_ROWS``, from which the tiles take theirs. ``make test`` builds it at ROWS = 10 and at ROWS = 8, the value the requirements plan on, and runs all twelve runs at both, each on the vector files of its own ROWS. At ROWS = 8 the case r1_b1_n1 (every activation −128, every index 8, B = K = N = 1) must give 4,096 on every output channel.
 
 ``make lint`` lints the top's RTL with the bench's cell models at ROWS 4, 6, 8 and 10 with every Verilator warning enabled, and fails on any warning. The intended warnings are waived one by one in ``tb/lint.vlt``, each by rule, file and message, with its reason. A tile built at a ROWS other than the top's shows there as width warnings on its table and index ports.
 

@@ -1,6 +1,6 @@
 // Lookup matrix engine: eight tiles behind shared activation, index, result and APB ports.
 module lut_engine #(
-  parameter  int ROWS  = 10,                      // even, 4 to 10
+  parameter  int ROWS  = lut_sizes::ROWS,          // leave at the tiles' value
   localparam int LANES = (ROWS + 7) / 8
 ) (
   input  logic                clk,
@@ -234,9 +234,7 @@ module lut_engine #(
       .tile_data (tile_idx_data)
     );
 
-    lut_tile #(
-      .ROWS (ROWS)
-    ) u_tile (
+    lut_tile u_tile (
       .clk       (core_clk),
       .rst_n     (tile_rst_n),
       .scan_en   (scan_en),

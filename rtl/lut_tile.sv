@@ -1,6 +1,6 @@
 // Hardened tile of ROWS by four lookup PEs feeding four column accumulators.
 module lut_tile #(
-  parameter  int ROWS  = 10,             // even, 4 to 10
+  parameter  int ROWS  = lut_sizes::ROWS,
   localparam int LANES = (ROWS + 7) / 8
 ) (
   input  logic                clk,

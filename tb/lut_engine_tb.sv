@@ -69,7 +69,8 @@ module lut_engine_tb;
   logic apb_pslverr;
 
   // Netlists have no parameters, so only a bench built with BENCH_ROWS
-  // passes ROWS to the design, and INFO shows any mismatch.
+  // passes ROWS to the top, and INFO shows any mismatch. The tiles take
+  // theirs from LUT_ROWS.
 `ifdef BENCH_ROWS
   lut_engine #(
     .ROWS (ROWS)
