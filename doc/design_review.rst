@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding came with a failing case and was checked against the plan, which was then fixed. Rows R1 to R10 come from the review of the first plan. Rows S1 to S5 come from a second review, of the revised plan. Rows T1 to T6 come from a review of the tile's port budgets and the top's floorplan as built, which were added to the plan later. Rows G1 to G5 come from a review of the grid ECO of release 1.2 (plan, grid ECO), given the requirements and the changed plan alone. Rows C1 to C5 come from a review of release 1.3's change, the registered drain credits and the planted crossings of the tile row, given the requirements, the changed plan, the interface specification and the RTL change, with the routed top of seed 1 to read hold from. Rows P1 to P6 come from a review of the kept pin placement of the top, given the requirements and the changed plan alone.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding came with a failing case and was checked against the plan, which was then fixed. Rows R1 to R10 come from the review of the first plan. Rows S1 to S5 come from a second review, of the revised plan. Rows T1 to T6 come from a review of the tile's port budgets and the top's floorplan as built, which were added to the plan later. Rows G1 to G5 come from a review of the grid ECO of release 1.2 (plan, grid ECO), given the requirements and the changed plan alone. Rows C1 to C5 come from a review of release 1.3's change, the registered drain credits and the planted crossings of the tile row, given the requirements, the changed plan, the interface specification and the RTL change, with the routed top of seed 1 to read hold from. Rows P1 to P6 come from a review of the kept pin placement of the top, given the requirements and the changed plan alone. Rows K1 to K4 come from a review of release 1.4's changes to the plan (ROWS through the package ``lut_sizes``, the crossing steps' copy and planting rules, the clock leaf size trim, and the scan and bench notes), given the requirements and the changed plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -197,5 +197,25 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - A clean ``make signoff`` with the file (run 67), whose GDS is compared with run 65's.
      - Run 67 (runs/release.rst).
+   * - K1
+     - A top whose ``ROWS`` parameter is set apart from ``LUT_ROWS`` gets tiles at the package's value, and nothing stops it: lint at one define sees both levels agree, and a top rebuilt alone at ROWS = 8 would connect 128 index bits to a tile view of 160.
+     - medium
+     - None in release 1.4. ``make lint`` sets both together at ROWS 4, 6, 8 and 10 and also lints a top set by its parameter alone, which must show the width warnings; the tile's build folder is named by ROWS, so a top at ROWS = 8 reads a tile built at 8. The top's parameter is kept because the specification names ROWS a parameter of both levels; the weakness is listed in the README.
+     - ``make lint`` (5 items, the apart case among them).
+   * - K2
+     - A chain of two shared inverters, G1 feeding G2, both north with loads in both bands: G2's copy in the south takes its input from G1, an original, so the new rule does not apply and the net from G1 to the copy crosses the row from a gate.
+     - medium
+     - None. The copy rounds repeat until no crossing leaves a gate, so the next round copies G1 for that load and the crossing moves back to the register, at the cost of a second copy of G1. This case was reasoned through, not built, and the placement gate fails on any crossing left unplanted (``crossings_unplanned``).
+     - The placement gate on every build (run 72: 98 crossings, none unplanted).
+   * - K3
+     - ``make ... ROWS=8`` through the top stops at the floorplan, whose kept pin file holds the index port at ROWS = 10, and sign-off's configurations read the RTL at the package's default only.
+     - low
+     - The plan's sizing section says that a layout at another ROWS needs ``PIN_PLACEMENT`` empty and that sign-off runs at ROWS = 10 only.
+     - Not covered by a run at ROWS = 8 beyond synthesis, lint and the bench.
+   * - K4
+     - The plan says the south band sees the clock 50 to 68 ps after the north band at FF, which would put pairs between the bands near the 120 ps limit at SS, against a reported 34.8 ps across the hierarchy.
+     - low
+     - The sentence is release 1.3's, from its crossing report, and was not read again. In run 72 flat timing puts every register of ``clk`` in the hierarchy within 42.8 ps at SS and 35.7 ps at FF (underated arrivals), so no pair between the bands is 50 ps apart; the plan now says so.
+     - ``make flat_timing`` (run 72).
 
-The bench runs at ROWS = 10. All twelve runs (``sustained``, ``virus``, ``planes``, ``stalls``, ``extremes``, ``drain_stall``, ``late_act``, ``apb``, ``reset_core``, ``reset_apb``, ``reset_both`` and ``scan_clock``) pass in the simulator and in the sign-off bench check. The model tests pass, and the vector files in tests/cases are generated at ROWS = 10.
+The bench runs at ROWS = 10, and ``make test`` also runs it at ROWS = 8 on vector files of that size (tests/cases/rows8). All twelve runs (``sustained``, ``virus``, ``planes``, ``stalls``, ``extremes``, ``drain_stall``, ``late_act``, ``apb``, ``reset_core``, ``reset_apb``, ``reset_both`` and ``scan_clock``) pass in the simulator and in the sign-off bench check. The model tests pass, and the vector files in tests/cases are generated at ROWS = 10 and those in tests/cases/rows8 at ROWS = 8.

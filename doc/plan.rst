@@ -8,7 +8,7 @@ The target is ASAP7 with one core clock ``clk`` of 709 ps (1.41 GHz) at SS, 0.63
 Sizing parameter
 ----------------
 
-``ROWS`` is the number of PE rows per tile. It is a parameter of both ``lut_tile`` and ``lut_engine``, even, and allowed from 4 to 10. The requirements plan on 8. The hardened tile is instantiated without a parameter override, which sign-off requires of a hardened level, so both modules take their default from the package ``lut_sizes``, and the define ``LUT_ROWS`` sets it. ``make ... ROWS=N`` gives both levels N that way, and the top's parameter must stay at the package's value: a top set apart from its tiles shows in ``make lint`` as width warnings at the tile ports. A trial synthesis at 8 and at 10 (runs/trial_synthesis.rst) set it to 10, which is the design value. Figures that depend on ROWS keep their formula, and a value at 8 is kept only where it shows what the trial compared. ``LANES`` = ceil(ROWS/8) is the number of table lanes, 2 at ROWS = 10. ROWS must be even because a 64-bit activation beat holds two chunks and a K-step must start on a beat boundary.
+``ROWS`` is the number of PE rows per tile. It is a parameter of both ``lut_tile`` and ``lut_engine``, even, and allowed from 4 to 10. The requirements plan on 8. The hardened tile is instantiated without a parameter override, which sign-off requires of a hardened level, so both modules take their default from the package ``lut_sizes``, and the define ``LUT_ROWS`` sets it. ``make ... ROWS=N`` gives both levels N that way, and the top's parameter must stay at the package's value: a top set apart from its tiles shows in ``make lint`` as width warnings at the tile ports. A layout at another ROWS also needs ``PIN_PLACEMENT`` empty, since the kept pins are those of ROWS = 10, and sign-off's configurations read the RTL at the package's default only (design review, K3). A trial synthesis at 8 and at 10 (runs/trial_synthesis.rst) set it to 10, which is the design value. Figures that depend on ROWS keep their formula, and a value at 8 is kept only where it shows what the trial compared. ``LANES`` = ceil(ROWS/8) is the number of table lanes, 2 at ROWS = 10. ROWS must be even because a 64-bit activation beat holds two chunks and a K-step must start on a beat boundary.
 
 The RTL default is ROWS = 10. ``model/gen_cases.py`` writes the committed vector files for the ROWS given as its argument: tests/cases holds them at ROWS = 10 (``python3 model/gen_cases.py 10``) and tests/cases/rows8 at ROWS = 8 (``python3 model/gen_cases.py 8 --out tests/cases/rows8``).
 
@@ -315,7 +315,7 @@ A span is the crossing's whole length, since no repeater can stand between the b
 
 It reaches the 0.32 ns limit at 353 um on M7, 266 um on M5 and 209 um at the placement estimate's average layer (32.3 Ω and 0.173 fF per um). The driver and the receiver stand over the same channel, so a span is the distance between the band edges and whatever legalization adds. The routed spans of release 1.3's seeds are 161.9 to 172.7 um, with 60 to 116 ps of slew at the receiver (s ≈ 105 ps at 172 um on M7), so one span on a BUFx12f serves on any layer that the router chooses, with a BUFx6f receiver for the far loads. Delay-optimal repeaters would stand every 60 to 70 um, but no row is there. From the driver's input to the receiver's output a span takes 94 to 108 ps at SS, which the crossings' setup margins absorb.
 
-The same delay carries hold. As built, the south band's registers see the clock 50 to 68 ps after the north band's at FF (68 ps for the core reset, which leads its tile by 25 ps by design), and the north-to-south crossings hold by their launch delay and the span, 52 to 66 ps at FF. Their worst hold slack is 64.3 ps over the three seeds (``make crossings STAGE=route_eco``). The spans are kept from repair, so hold repair never lengthens them.
+The same delay carries hold. In release 1.3's crossing report the south band's registers saw the clock 50 to 68 ps after the north band's at FF (68 ps for the core reset, which leads its tile by 25 ps by design); in release 1.4 flat timing puts every register of ``clk`` within 35.7 ps at FF (run 72, design review K4), and the north-to-south crossings hold by their launch delay and the span, 52 to 66 ps at FF. Their worst hold slack is 64.3 ps over the three seeds (``make crossings STAGE=route_eco``). The spans are kept from repair, so hold repair never lengthens them.
 
 Placement gate
 ^^^^^^^^^^^^^^
@@ -412,7 +412,7 @@ Clock tree
 - The core reset synchronizer leads its tile by 25 ps, because its paths to the drain counters at the far side of the tile row are the top's longest. It also reaches ``res_valid`` through the port's reset gate, so its lead stays within the port skew of 35.5 ps.
 - In shift both trees carry ``scan_clk``. A chain of delay cells on the APB mux's ``scan_clk`` input matches the APB tree to the core tree there, so the functional paths between the two trees hold in shift without buffers that would break their bound in function.
 
-With the tree builder's own structure the routed registers spread over 110 to 190 ps and the boundary pairs differed by up to 132 ps (runs/top_signoff.rst). The structure above, with the broadcast registers in one group aimed at the middle of the tiles, and the branches that face the tiles matched at SS and FF together, brought the boundary pairs to within 18.8 ps at SS and 17.5 ps at FF on run 41 (runs/top_matching.rst). Run 50, with LVT chains and the trim of one cell a branch, had 20.4 ps at SS on one of 3,504 pairs and 15.0 ps at FF (runs/tile_port_hold.rst). With the port group offsets, SLVT chains and the leaf trim, run 53 had 19.8 ps at SS and 19.4 ps at FF, bounded by the broadcast registers against tiles whose clock pins stood 7.6 ps apart. With the trunk trim as well, run 54 has 10.4 ps at SS and 14.7 ps at FF, with 41.9 ps of skew across the hierarchy (runs/flat_closure.rst).
+With the tree builder's own structure the routed registers spread over 110 to 190 ps and the boundary pairs differed by up to 132 ps (runs/top_signoff.rst). The structure above, with the broadcast registers in one group aimed at the middle of the tiles, and the branches that face the tiles matched at SS and FF together, brought the boundary pairs to within 18.8 ps at SS and 17.5 ps at FF on run 41 (runs/top_matching.rst). Run 50, with LVT chains and the trim of one cell a branch, had 20.4 ps at SS on one of 3,504 pairs and 15.0 ps at FF (runs/tile_port_hold.rst). With the port group offsets, SLVT chains and the leaf trim, run 53 had 19.8 ps at SS and 19.4 ps at FF, bounded by the broadcast registers against tiles whose clock pins stood 7.6 ps apart. With the trunk trim as well, run 54 had 10.4 ps at SS and 14.7 ps at FF, with 41.9 ps of skew across the hierarchy (runs/flat_closure.rst). With the leaf size trim on the global routes, release 1.4 (run 72) has 14.8 ps at SS and 9.9 ps at FF, with 34.8 ps across the hierarchy (runs/top_relayout.rst).
 
 Tile port budgets
 ~~~~~~~~~~~~~~~~~
