@@ -4,9 +4,10 @@ Runs
 One row per run that decided something. Times in ps, areas in um2. Each row
 names its record. ``signoff.csv`` holds the figures of the last recorded
 sign-off run of each level, written by ``signoff run --record``.
-``lut_tile.png`` is the ECO'd tile of run 57 (release 1.2), drawn from its
-final DEF by ``flow/gds.py`` with ``IMAGE_WIDTH=200``, and ``lut_engine.png``
-the ECO'd top of the same run, drawn the same way with ``IMAGE_WIDTH=480``.
+``lut_tile.png`` is the ECO'd tile of run 57 (release 1.2, the same tile
+in every later release), drawn from its final DEF by ``flow/gds.py`` with
+``IMAGE_WIDTH=200``, and ``lut_engine.png`` the ECO'd top of run 72
+(release 1.4), drawn the same way with ``IMAGE_WIDTH=480``.
 
 ====================  ===========  ===============  =======  =======  =========  ========  =====  ===============  ======================
 run                   level        stage reached    WNS      TNS      hold       overflow  DRC    cell area        record
@@ -59,6 +60,12 @@ run 65 (release 1.3)  lut_tile     ECO, sign-off    +16.3    0        +7.0 FF   
 run 65 (release 1.3)  lut_engine   ECO, sign-off    +20.9    0        +7.5 FF    0         0      5,615.9          release.rst
 run 67 (release 1.3)  lut_tile     ECO, sign-off    +16.3    0        +7.0 FF    0         0      5,211.9          release.rst
 run 67 (release 1.3)  lut_engine   ECO, sign-off    +20.9    0        +7.5 FF    0         0      5,615.9          release.rst
+run 68                lut_engine   GDS, timing      −2.6     −3.5     +8.0 FF    0         0      n/a              top_relayout.rst
+run 69                lut_engine   GDS, flat        +26.8    0        +6.7 FF    0         0      n/a              top_relayout.rst
+run 70                lut_engine   GDS, flat        +29.3    0        +7.6 FF    0         0      n/a              top_relayout.rst
+run 71                lut_tile     sign-off, fail   +16.3    0        +7.0 FF    0         0      5,211.9          release.rst
+run 72 (release 1.4)  lut_tile     ECO, sign-off    +16.3    0        +7.0 FF    0         0      5,211.9          release.rst
+run 72 (release 1.4)  lut_engine   ECO, sign-off    +29.3    0        +7.6 FF    0         0      5,600.1          release.rst
 ====================  ===========  ===============  =======  =======  =========  ========  =====  ===============  ======================
 
 "(est)" marks the synthesis tool's own estimate with ideal clocks and no
@@ -76,7 +83,12 @@ of release 1.2. Its rows give the ECO'd levels, and the release's own
 configurations passed in the same run with run 55's figures. Runs 65 and 67
 are clean rebuilds of release 1.3, before and after the top's pins were
 kept in a file, with the ECO'd levels in their rows and the same figures;
-run 67 is the release. Runs 63, 64 and 66 were the same command on other
+run 67 is the release. Runs 68 to 70 are the top laid out again for
+release 1.4, each timed by sign-off's slack check on its grid ECO and runs
+69 and 70 by flat timing. Run 71 is the clean rebuild at commit 0aed87d,
+whose tile-level configurations failed on the tile's parameter override
+(design, and every check that builds the bench on the tile's netlist)
+while their timing passed, and run 72 is release 1.4. Runs 63, 64 and 66 were the same command on other
 commits and decided nothing: 63 and 66 were stopped after their build
 phase, and 64 was cut off by a machine replacement before its checks
 ended.

@@ -30,19 +30,19 @@ loads taken out, so it shows the drop before that hot-spot fix on today's
 design. Route 3 (runs/top_signoff.rst) had the same fault but was measured
 at the top only.
 
-=========  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
-instance   VDD, 49  VDD, 50  VDD, 55  VSS, 49  VSS, 50  VSS, 55  VDD, 56  VSS, 56  VDD, 65  VSS, 65
-=========  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
-tile 0     1.38     1.38     1.38     1.43     1.43     1.43     1.17     1.19     1.17     1.19
-tile 1     1.50     1.50     1.50     1.57     1.57     1.56     1.21     1.35     1.21     1.35
-tile 2     1.45     1.44     1.44     1.65     1.64     1.64     1.18     1.35     1.18     1.36
-tile 3     1.20     1.20     1.20     1.55     1.55     1.55     1.00     1.30     1.00     1.30
-tile 4     1.09     1.09     1.09     1.24     1.24     1.24     0.90     1.06     0.91     1.06
-tile 5     1.16     1.15     1.15     1.28     1.28     1.28     1.01     1.05     1.01     1.05
-tile 6     1.42     1.42     1.42     1.40     1.41     1.40     1.14     1.22     1.14     1.22
-tile 7     1.45     1.45     1.45     1.56     1.57     1.56     1.18     1.28     1.18     1.28
-top cells  1.83     1.37     1.42     1.79     1.39     1.36     1.33     1.27     1.22     1.29
-=========  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+=========  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+instance   VDD, 49  VDD, 50  VDD, 55  VSS, 49  VSS, 50  VSS, 55  VDD, 56  VSS, 56  VDD, 65  VSS, 65  VDD, 72  VSS, 72
+=========  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
+tile 0     1.38     1.38     1.38     1.43     1.43     1.43     1.17     1.19     1.17     1.19     1.16     1.19
+tile 1     1.50     1.50     1.50     1.57     1.57     1.56     1.21     1.35     1.21     1.35     1.21     1.35
+tile 2     1.45     1.44     1.44     1.65     1.64     1.64     1.18     1.35     1.18     1.36     1.18     1.35
+tile 3     1.20     1.20     1.20     1.55     1.55     1.55     1.00     1.30     1.00     1.30     1.00     1.29
+tile 4     1.09     1.09     1.09     1.24     1.24     1.24     0.90     1.06     0.91     1.06     0.90     1.06
+tile 5     1.16     1.15     1.15     1.28     1.28     1.28     1.01     1.05     1.01     1.05     1.01     1.06
+tile 6     1.42     1.42     1.42     1.40     1.41     1.40     1.14     1.22     1.14     1.22     1.15     1.23
+tile 7     1.45     1.45     1.45     1.56     1.57     1.56     1.18     1.28     1.18     1.28     1.19     1.29
+top cells  1.83     1.37     1.42     1.79     1.39     1.36     1.33     1.27     1.22     1.29     1.22     1.31
+=========  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======  =======
 
 Run 56 is the grid ECO on the databases of run 55 (runs/grid_eco.rst), with
 the tile's M6 segments over its index input buffers and the top's M8 straps
@@ -62,8 +62,17 @@ top's own cells change more, because their placement changed: the VDD peak
 falls from 1.33% to 1.22%, at a clock leaf buffer of the north ports by
 the west edge (24.4, 188.7 um), and the VSS peak rises from 1.27% to
 1.29%, at a broadcast buffer of the table bus in the north band (75.9,
-177.7 um). The maps below, ``runs/ir_maps_grid_eco.png``, are run 65's,
-drawn by ``make ir_maps ECO=grid_eco``.
+177.7 um).
+
+Run 72 is the clean rebuild of release 1.4 (runs/release.rst), whose top
+is placed again for the configuration crossing's mend, with the leaf size
+trim of its clock tree (runs/top_relayout.rst). The instance rails move by
+at most 0.01 points from run 65, the worst now 1.35% (tile 2, VSS). The
+top's VSS peak rises to 1.31%, at a broadcast buffer of the table bus in
+the north band (192.7, 177.1 um), and its VDD peak stays at 1.22%, also on
+the table bus (136.7, 176.9 um). The maps below,
+``runs/ir_maps_grid_eco.png``, are run 72's, drawn by ``make ir_maps
+ECO=grid_eco``.
 
 .. image:: ir_maps_grid_eco.png
    :width: 640

@@ -1,6 +1,151 @@
 Release runs
 ============
 
+Release 1.4 (runs 71 and 72)
+----------------------------
+
+Release 1.4 mends the configuration crossing and the way ``ROWS`` reaches
+the tiles, and lays the top out again on the flow fixes of runs 68 to 70
+(runs/top_relayout.rst). The tile is release 1.1's.
+
+Run 71 was ``make signoff THREADS=8 RECORD=--record`` on a clean clone of
+commit 0aed87d, whose top instantiated the tile as ``lut_tile
+#(.ROWS(ROWS))``. It built the same layouts as run 70, and the top's
+sign-off checks passed, but every tile-level configuration failed:
+
+::
+
+    FAIL  design       13 of 14 items passed
+            fail bench/parameters: 1 overrides of the design's parameters: rtl/lut_engine.sv:237 lut_tile #
+    ERROR gatesim      0 of 2 items passed
+            error final/build: the bench does not build: %Error-PINNOTFOUND: rtl/lut_engine.sv:238:8: Parameter not found: 'ROWS'
+
+Sign-off builds the top's bench on the tile's netlist, which has no
+parameters, and takes a hardened level only without a parameter override
+(``signoff help levels``). Mutants, power and drop failed on the same build
+at the tile level. We stopped the run in its checks. Both levels now take
+``ROWS`` from the package ``lut_sizes``, which the define ``LUT_ROWS``
+sets, and the tile is instantiated without an override. At ROWS = 10 the
+synthesized netlists are byte for byte those of run 70.
+
+Run 72 is the same command on a clean clone of commit 86ead78. Every step
+passed, in 1 hour 6 minutes, and it built run 70's layouts: the four GDS
+files have the same SHA-256 as run 70's and run 71's, and the tile's are
+release 1.3's.
+
+::
+
+    bbaaeb4b5cdd9a21...  build/lut_engine/lut_engine.gds
+    b11e684e7d79a4c2...  build/lut_engine_grid_eco/lut_engine.gds
+    4a4c613c5302cdf7...  build/lut_tile/lut_tile.gds            (release 1.3)
+    d857205f8577664b...  build/lut_tile_grid_eco/lut_tile.gds   (release 1.3)
+
+    SIGNOFF PASS lut_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lut_tile_sustained: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lut_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS lut_tile_grid_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lut_tile_grid_eco_sustained: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lut_engine_grid_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The ECO configurations' frozen check passed 7 of 7 items at both levels,
+and their goals held: ir_drop_pct 0.15586 against 0.16 on the tile and
+1.3093 against 1.34 on the top. Mutants kept the known survivors (tile 11
+and top control 108, the sideband reset of one column held at 1,
+doc/plan.rst), with 100% of the top's mutants and 95% of its control
+mutants caught; coverage stayed at 100% of lines and branches.
+
+Own checks on the ECO'd levels:
+
+::
+
+    power_ratio LEVEL=lut_tile    virus 22.132 mW, sustained 15.708 mW, ratio 1.409 (at least 1.3)
+    power_ratio LEVEL=lut_engine  virus 222.715 mW, sustained 160.029 mW, ratio 1.392 (at least 1.3)
+    ir_instances                  0 of 16 instance rails miss (worst 1.35%, tile 2, VSS)
+    ir_maps                       0 of 16 instance rails miss 3%
+    flat_timing                   FLAT TIMING PASS: 46 items
+    scan_shift LEVEL=lut_tile     scan_shift PASS: 8 of 8 chains pass
+    scan_shift LEVEL=lut_engine   scan_shift PASS: 8 of 8 chains pass
+    four_state_sim LEVEL=lut_tile     201 checks of drn_valid, 0 unknown
+    four_state_sim LEVEL=lut_engine   452 core and 70 APB checks, 0 unknown, 0 wrong
+    shift_hold LEVEL=lut_engine   verdict PASS (worst hold +17.6 ps SS, +7.2 ps FF)
+    vt_share LEVEL=lut_tile       slvt_share_pct 4.77 against at most 28: PASS
+    vt_share LEVEL=lut_engine     slvt_share_pct 10.40 against at most 28: PASS
+    signoff: every step passed
+
+On the release the same checks passed, and ``check_floorplan`` passed 15
+of 15 items on the tile and 14 of 14 on the top (channels 5.13 um; 4,572
+cells in the south band and 18,945 in the north, none between the tiles).
+
+``RECORD=--record`` renewed ``runs/signoff.csv``: the tile's rows came out
+unchanged, and the top's changed with its new placement. ``signoff run
+--release`` then ran on both ECO configurations, judging that record, and
+``make handoff`` and ``make handoff_load`` ran on the same clone:
+
+::
+
+    SIGNOFF PASS lut_tile_grid_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lut_engine_grid_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    handoff_load PASS (files_missing 0, worst_setup_SS 33.4, worst_hold_FF 4.0)
+
+The top's first ``--release`` run was started beside the tile's and failed
+its power, drop, levels, goals and record checks with "there is no file
+build/signoff/lut_tile_grid_eco/report.json", because the tile's run
+empties that folder when it starts. The top's run was repeated once the
+tile's had passed, and passed; the two must run one after the other.
+
+Release 1.3 against release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's figures on the ECO'd levels; the tile's are unchanged.
+
+=========================================  ======================  ======================
+figure                                     release 1.3 (run 65)    release 1.4 (run 72)
+=========================================  ======================  ======================
+setup, func SS (sign-off)                  +20.9 ps                +29.3 ps
+hold, func FF                              +7.5 ps                 +7.6 ps
+hold, shift SS                             +14.0 ps                +13.9 ps
+port skew, SS (limit 35.5 ps)              20.8 ps                 24.1 ps
+clock skew                                 53.0 ps                 60.2 ps
+power, virus (sustained)                   222.29 mW (159.66)      222.72 mW (160.03)
+static drop VDD, VSS (limit 1.8%)          1.218%, 1.286%          1.219%, 1.309%
+cells placed, cell area                    36,462, 5,615.9 um2     36,590, 5,600.1 um2
+synthesized cells (tiles apart)            16,954                  16,918
+signal wire length                         364,100 um              383,514 um
+nets rerouted by the ECO (frozen)          2                       2
+DRC, router violations                     0, 0                    0, 0
+-----------------------------------------  ----------------------  ----------------------
+virus over sustained (engine, tile)        1.392, 1.409            1.392, 1.409
+worst instance rail at 1.25 x virus        1.36% (tile 2, VSS)     1.35% (tile 2, VSS)
+top's own cells at 1.25 x virus            1.52% VDD, 1.61% VSS    1.52% VDD, 1.64% VSS
+SLVT share (top, tile)                     10.02%, 4.77%           10.40%, 4.77%
+shift hold, scan_en free (SS, FF)          +18.0, +8.0 ps          +17.6, +7.2 ps
+-----------------------------------------  ----------------------  ----------------------
+flat setup WNS, SS                         10.6 ps                 10.6 ps
+flat hold WNS, FF                          7.5 ps                  7.2 ps
+skew across the hierarchy, SS (FF)         32.1 ps (29.0)          34.8 ps (32.2)
+boundary skew, SS and FF (plan 20 ps)      −14.6, 19.4 ps          −14.8, 9.9 ps
+hold across tile pins, FF                  33.2 ps                 34.9 ps
+port bound, outputs, SS and FF             20.7, 16.9 ps           18.0, 17.2 ps
+port bound, inputs at FF (beside, bcast)   28.8, 26.5 ps           27.8, 43.4 ps
+hold buffers on a tile pin net             2                       2
+=========================================  ======================  ======================
+
+Every figure stays at its target. Those that moved by more than noise:
+
+- Setup at SS rose by 8.4 ps and boundary skew at FF fell from 19.4 to 9.9
+  ps, with the leaf size trim on the global routes (133 of 154 leaves took
+  another cell) and the crossings planted once each.
+- Signal wire rose by 5% with the new placement. Sign-off's clock skew of
+  the top's own registers, which has no limit (the plan's skews are judged
+  flat), rose from 53.0 to 60.2 ps, and the port skew from 20.8 to 24.1 ps
+  against 35.5 ps, at the core reset synchronizer, which leads its tile on
+  purpose (doc/plan.rst, Clock tree).
+- Synthesis gives 36 fewer cells: the configuration crossing's request and
+  access logic changed. The top's SLVT share rose from 10.02% to 10.40%
+  with the repairs of the new placement.
+- The VSS drop rose by 0.023 points and its margin to the ECO's goal of
+  1.34% is now 0.031 points, at a broadcast buffer of the table bus.
+
 Release 1.3 (runs 65 and 67)
 ----------------------------
 

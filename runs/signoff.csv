@@ -2,35 +2,35 @@ name,figure,value
 lut_engine,bench_index_end_ns,1739
 lut_engine,bench_index_start_ns,286
 lut_engine,bench_throughput_pct,100
-lut_engine,cell_area_um2,5615.9
+lut_engine,cell_area_um2,5600.06
 lut_engine,core_area_um2,95644.3
 lut_engine,die_area_um2,98600.7
 lut_engine,excepted_endpoints,496
 lut_engine,exceptions,20
-lut_engine,hold_slack_ns,0.007544
+lut_engine,hold_slack_ns,0.007623
 lut_engine,max_delays_ns,15.709
 lut_engine,period_ns,0.709
-lut_engine,power_mw,222.294
-lut_engine,setup_slack_ns,0.020922
-lut_engine,synth_cells,16954
+lut_engine,power_mw,222.716
+lut_engine,setup_slack_ns,0.028849
+lut_engine,synth_cells,16918
 lut_engine,timed_endpoints,38840
-lut_engine,wire_length_um,364100
+lut_engine,wire_length_um,383514
 lut_engine_grid_eco,bench_index_end_ns,1739
 lut_engine_grid_eco,bench_index_start_ns,286
 lut_engine_grid_eco,bench_throughput_pct,100
-lut_engine_grid_eco,cell_area_um2,5615.9
+lut_engine_grid_eco,cell_area_um2,5600.06
 lut_engine_grid_eco,core_area_um2,95644.3
 lut_engine_grid_eco,die_area_um2,98600.7
 lut_engine_grid_eco,excepted_endpoints,496
 lut_engine_grid_eco,exceptions,20
-lut_engine_grid_eco,hold_slack_ns,0.007544
+lut_engine_grid_eco,hold_slack_ns,0.007613
 lut_engine_grid_eco,max_delays_ns,15.709
 lut_engine_grid_eco,period_ns,0.709
-lut_engine_grid_eco,power_mw,222.292
-lut_engine_grid_eco,setup_slack_ns,0.020914
-lut_engine_grid_eco,synth_cells,16954
+lut_engine_grid_eco,power_mw,222.715
+lut_engine_grid_eco,setup_slack_ns,0.029279
+lut_engine_grid_eco,synth_cells,16918
 lut_engine_grid_eco,timed_endpoints,38840
-lut_engine_grid_eco,wire_length_um,364100
+lut_engine_grid_eco,wire_length_um,383514
 lut_tile,bench_index_end_ns,1739
 lut_tile,bench_index_start_ns,286
 lut_tile,bench_throughput_pct,100

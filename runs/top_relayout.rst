@@ -1,17 +1,18 @@
 Top laid out again for the configuration crossing's mend
-=======================================================
+========================================================
 
 Release 1.4 changes the top's RTL in two places of the configuration
 crossing (``cfg_cdc``): the core reset now blocks an access, and the APB
-side clears its request in every state but WAIT. It also passes ``ROWS``
-to the tiles, which leaves the netlists at ROWS = 10 as they were. The
-tile is unchanged. We laid the top out again with the release 1.3 flow,
+side clears its request in every state but WAIT. ``ROWS`` now reaches the
+tiles, which leaves the netlists at ROWS = 10 as they were. The tile is
+unchanged. We laid the top out again with the release 1.3 flow,
 seed 1 and 8 threads, rather than patch the routed release, and the new
 netlist showed two weaknesses of that flow. Runs 68 to 70 are the three
 layouts that decided the fixes, each from the same synthesized netlist
 (16,918 cells, 8,226 registers), each timed with ``signoff run
 signoff/lut_engine_grid_eco.toml --only slack,electrical`` on its grid ECO.
-Run 71 is the clean ``make signoff`` of the release (runs/release.rst).
+Runs 71 and 72 are the clean ``make signoff`` runs of the release
+(runs/release.rst).
 
 Run 68: the reset tree crossed the tile row
 -------------------------------------------
@@ -82,18 +83,18 @@ The leaf trim's worst miss on the global routes fell from 13.9 to 7.6 ps,
 with 133 of 154 leaves changed. Flat timing passed all 46 items, with
 boundary skew at −14.8 ps at SS and 9.9 ps at FF.
 
-=================================  ==========  ==========  ==========  ===========
-figure                             run 68      run 69      run 70      release 1.3
-=================================  ==========  ==========  ==========  ===========
-gate: WNS at ideal clocks (−35)    −240.4      −40.2       −40.2       −32.2
-gate: crossings, unplanted         100, 2      98, 0       98, 0       98, 0
-gate: worst crossing (120)         −42.3       124.7       124.7       129.0
-routed crossing nets, unplanted    107, 9      98, 0       98, 0       98, 0
-flow: setup SS, hold FF            +17.0, 6.7  +21.2, 7.1  +33.4, 2.4  n/r
-sign-off: setup SS                 −2.6        +26.8       +29.3       +20.9
-sign-off: hold FF                  +8.0        +6.7        +7.6        +7.5
-flat: boundary skew SS, FF         n/r         −20.9, 14.2 −14.8, 9.9  −14.6, 19.4
-=================================  ==========  ==========  ==========  ===========
+=================================  ============  ============  ============  ============
+figure                             run 68        run 69        run 70        release 1.3
+=================================  ============  ============  ============  ============
+gate: WNS at ideal clocks (−35)    −240.4        −40.2         −40.2         −32.2
+gate: crossings, unplanted         100, 2        98, 0         98, 0         98, 0
+gate: worst crossing (120)         −42.3         124.7         124.7         129.0
+routed crossing nets, unplanted    107, 9        98, 0         98, 0         98, 0
+flow: setup SS, hold FF            +17.0, 6.7    +21.2, 7.1    +33.4, 2.4    n/r
+sign-off: setup SS                 −2.6          +26.8         +29.3         +20.9
+sign-off: hold FF                  +8.0          +6.7          +7.6          +7.5
+flat: boundary skew SS, FF         n/r           −20.9, 14.2   −14.8, 9.9    −14.6, 19.4
+=================================  ============  ============  ============  ============
 
 Figures are in ps, the flow's after fill and sign-off's on the grid ECO's
 top. The release 1.3 column is run 67 (and its gate, runs/top_seeds.rst).
