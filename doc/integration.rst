@@ -4,47 +4,39 @@ Integration notes
 The engine is handed to the NPU as one hardened block, ``lut_engine``, with
 its eight ``lut_tile`` instances inside. ``make handoff`` builds both levels
 from a clean checkout and gathers what the chip needs in ``build/handoff``.
-The hand-off is release 1.3: release 1.1's tile and a top whose drain
-credits are registered before they cross the tile row, with the metal-only
-grid ECO of release 1.2 at both levels. Figures below come from run 67, its
-clean run, on the ECO'd levels (runs/release.rst), unless another run is
-named.
+The hand-off is release 1.4: release 1.1's tile and a top whose
+configuration crossing holds its answer through a core reset and drops a
+request that no transfer made, with the metal-only grid ECO of release 1.2
+at both levels. Figures below come from run 72, its clean run, on the
+ECO'd levels (runs/release.rst), unless another run is named.
 
-Changes at the interface in release 1.3
+Changes at the interface in release 1.4
 ---------------------------------------
 
-Against release 1.2, the block's outline, pin names, directions, edges and
-layers, supply grid and supply pins, bump points, modes and scan chains are
-unchanged, and so is the tile, whose filled DEF and GDS are byte-identical
-to release 1.2's. What a user of the block sees:
+Against release 1.3, the block's outline, pins (names, directions, edges,
+layers and places, kept by ``flow/lut_engine/pin_placement.tsv``), supply
+grid and supply pins, bump points, modes and scan chains are unchanged, and
+so is the tile, whose filled DEF and GDS are byte-identical to release
+1.3's. What a user of the block sees:
 
-- The signal pins moved along their edges. The floorplan places them in
-  fixed regions of each edge (each tile's index slice above its tile, the
-  activation and result ports about the centre, the rest on the west
-  edge), but their order and offsets within a region follow the netlist,
-  which the drain collector's change altered. Against release 1.2's
-  abstract (rebuilt from commit 61725a1), 1,427 of the 1,557 signal pins
-  stand elsewhere on the same edge and layer: the index pins by 0.5 um on
-  average and 41.6 um at most, the activation pins by 7.4 um on average,
-  the result pins by 5.0 um, and the west edge's pins by up to 15.5 um.
-  The chip must take release 1.3's ``lut_engine.lef``. From release 1.3 on,
-  the floorplan keeps every signal pin at these places
-  (``flow/lut_engine/pin_placement.tsv``), so a later change of logic
-  leaves them where they are.
-
-- The drain credits take one cycle longer to reach the sequencer, so a
-  block's first result beat comes max(8·K·B, ROWS + 60, 64) cycles after
-  the one before, a drain stall of 6 cycles per block at K·B = 8 (5 in
-  release 1.2) and none at K·B of 9 or more (doc/interface.rst, Throughput
-  and drain stall). The sustained and virus workloads keep 100% index
-  throughput.
-- BUSY falls, and JOBS_DONE counts, two ``clk`` edges after the edge at
-  which the job's last result beat is taken. The block did this in release
-  1.2 too; the interface specification now says so (Completion), and a
-  START in those two cycles ends with PSLVERR as during any job.
+- A transfer pending when ``rst_n`` falls ends with PSLVERR, or normally
+  with the answer that the core gave before its reset. In release 1.3 a
+  read could end normally with a register's reset value, and a refused
+  write could end without PSLVERR, when ``rst_n`` fell in a window of about
+  7 ns after the core had answered.
+- After both resets, in either order, the core holds no request from
+  before them, whatever the block's state at power-up. In release 1.3 a
+  request left in the APB side's power-up state could be performed when the
+  core reset ended, so that a job started with no START.
 - The top's placement and clock tree are new, so the timing views, the
   netlist, the parasitics and the clock arrivals below are new as well.
 
+The interface specification also states rules that held in release 1.3
+already: the clocks' ratio and phase are free, what the unselected clock
+may do in test mode, that index beats of a later K-step may wait in the
+index FIFO, the result order (with the exception of slot 7 of a block that
+another follows, which waits for the next block's first activations), and
+the number of wait states.
 
 Hand-off files
 --------------
@@ -95,8 +87,8 @@ is even and VSS where it is odd, each a 20 um square pad that feeds the M9
 straps it crosses. ``lut_engine_bumps.toml`` lists those feed points, which
 sign-off used.
 
-At the virus run's power of 222.3 mW (TT, sign-off), the static drop is
-1.22% on VDD and 1.29% on VSS within the top, and 1.36% at worst for a tile
+At the virus run's power of 222.7 mW (TT, sign-off), the static drop is
+1.22% on VDD and 1.31% on VSS within the top, and 1.35% at worst for a tile
 instance at 1.25 times that power, the tile's own drop included (tile 2,
 VSS, ``make ir_maps ECO=grid_eco``, runs/ir_maps.rst). The chip's share of the 3% budget starts at the
 bumps, so a bump array other than the one above needs a new drop run.
@@ -107,9 +99,9 @@ Clocks and modes
 ============  =========  ================================================  ==============================
 clock         period     reaches                                           mean arrival at port registers
 ============  =========  ================================================  ==============================
-``clk``       709 ps     core and the eight tiles, when test_mode = 0      496.1 ps SS, 381.3 TT, 316.5 FF
-``apb_clk``   5.0 ns     APB registers and the crossing, test_mode = 0     140.3 ps SS, 98.5 TT, 75.1 FF
-``scan_clk``  10.0 ns    both trees, when test_mode = 1                    502.2 ps SS, 382.6 TT, 314.7 FF
+``clk``       709 ps     core and the eight tiles, when test_mode = 0      499.8 ps SS, 384.6 TT, 319.8 FF
+``apb_clk``   5.0 ns     APB registers and the crossing, test_mode = 0     153.9 ps SS, 108.7 TT, 83.2 FF
+``scan_clk``  10.0 ns    both trees, when test_mode = 1                    514.2 ps SS, 393.5 TT, 325.3 FF
 ============  =========  ================================================  ==============================
 
 The arrivals are sign-off's, from the clock pin to the mean of the port
@@ -127,13 +119,11 @@ Flat timing
 For timing across the block's edge and inside it, read ``lut_engine.v`` and
 ``lut_tile.v`` together, with ``lut_tile.spef`` for each tile instance and
 ``lut_engine.spef`` for the top, as ``make flat_timing`` does. Flat, setup
-holds by 10.6 ps at SS and hold by 7.5 ps at FF, the paths across the tile
-pins hold by 33.2 ps at FF, and the skew across the hierarchy is 32.1 ps at
-SS. The boundary clock skew is 14.6 ps at SS and 19.4 ps at FF against the
-plan's 20 ps, and no tile pin net carries more than two hold buffers. The
-19.4 ps are on the table bus from the table builder to tiles 1 and 3, 4.6
-ps more than in release 1.2, since the top's new tree reaches the tiles
-later at FF (runs/release.rst).
+holds by 10.6 ps at SS and hold by 7.2 ps at FF, the paths across the tile
+pins hold by 34.9 ps at FF, and the skew across the hierarchy is 34.8 ps at
+SS. The boundary clock skew is 14.8 ps at SS and 9.9 ps at FF against the
+plan's 20 ps, and no tile pin net carries more than two hold buffers
+(runs/release.rst).
 
 The tile's own timing views count on the top's side of each crossing that
 the plan derives (doc/plan.rst, tile port budgets): at least 35 ps at FF
@@ -141,7 +131,7 @@ from a register's clock pin to the driver of an index, reset or pop pin, and
 55 ps to a table bus or sideband pin. A chip that reuses the tile elsewhere
 must keep those, or time the crossing flat. ``make flat_timing`` checks the
 tile's whole bound for every pin, with the clock paths' parting point and the
-port registers' offsets, and every pin keeps at least 16.9 ps.
+port registers' offsets, and every pin keeps at least 17.2 ps.
 
 Scan
 ----
@@ -201,17 +191,20 @@ Open items
 ----------
 
 The block passes sign-off at both levels and every own check, with nothing
-pending. The top now closes at placement seeds 1, 2 and 3
-(runs/top_seeds.rst), so it can be placed again for a functional ECO or a
-derivative; the committed seed is 1. What remains, none of it failing a
-check on the delivered layout:
+pending. Release 1.4's top was placed and routed at seed 1 only; release
+1.3's flow closed at seeds 1, 2 and 3 (runs/top_seeds.rst). What remains,
+none of it failing a check on the delivered layout:
 
-- The boundary skew at FF is 0.6 ps inside the plan's 20 ps (above). A top
-  placed again should be read by ``make flat_timing`` before it is handed
-  on.
+- The top's placement gate reads WNS −40.2 ps at ideal clocks against
+  −35 ps on the sideband to tile 0, which the later stages close
+  (runs/top_relayout.rst). A top placed again for a functional ECO or a
+  derivative should be read by sign-off and ``make flat_timing`` before it
+  is handed on.
 - The top's placement gate allows 120 ps of margin on a crossing of the
   tile row for the skew between the bands, but not for the 5% derate on
-  their unshared clock paths (doc/design_review.rst, C1). All three seeds
-  that passed the gate closed at sign-off.
+  their unshared clock paths (doc/design_review.rst, C1).
 - The per-instance drop takes the top's part at one node per tile
   (above).
+- Results of a block that another block follows wait, from beat 7 on, for
+  the next block's first activations (doc/interface.rst, Throughput and
+  drain stall), so the activation source must not wait for results.
