@@ -191,9 +191,10 @@ Open items
 ----------
 
 The block passes sign-off at both levels and every own check, with nothing
-pending. Release 1.4's top was placed and routed at seed 1 only; release
-1.3's flow closed at seeds 1, 2 and 3 (runs/top_seeds.rst). What remains,
-none of it failing a check on the delivered layout:
+pending. Release 1.4's flow also closes the top at placement seeds 2 and
+3, in sign-off's timing and flat timing (runs/top_seeds.rst); the committed
+seed is 1. What remains, none of it failing a check on the delivered
+layout:
 
 - The top's placement gate reads WNS −40.2 ps at ideal clocks against
   −35 ps on the sideband to tile 0, which the later stages close

@@ -103,5 +103,5 @@ Run 68's flat timing and release 1.3's flow figures were not read here
 
 Still open: the gate's WNS at ideal clocks misses its −35 ps by 5.2 ps on
 the tile 0 sideband, which the tree stage and the routed ECO close (+33.4
-ps in the flow, +29.3 ps at sign-off). Only seed 1 was run on the new flow,
-so the three-seed closure of release 1.3 is not shown for release 1.4.
+ps in the flow, +29.3 ps at sign-off). Seeds 2 and 3 on the same flow pass
+the gate and close (runs 73 and 74, runs/top_seeds.rst).

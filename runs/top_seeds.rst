@@ -197,3 +197,43 @@ What went unchecked or stays weak:
   the routed ECO, and +20.9 ps setup and +7.5 ps hold at sign-off.
 
 The committed seed stays 1.
+
+Seeds on the release 1.4 flow (runs 73 and 74)
+----------------------------------------------
+
+Release 1.4 changed the crossing steps and the clock leaf trim
+(runs/top_relayout.rst) and was laid out at seed 1 alone. We ran seeds 2
+and 3 on its flow, each in a clone of commit 47be227 with
+``placement_seed`` changed and run 72's tile linked in, at 4 threads,
+through ``make top_timing``, the routed top, the grid ECO, ``make
+crossings``, sign-off's slack and electrical checks on the grid ECO's top
+and ``make flat_timing ECO=grid_eco``.
+
+=========================================  ===========  ===========  ===========
+figure                                     run 72 (1)   run 73 (2)   run 74 (3)
+=========================================  ===========  ===========  ===========
+gate: WNS at ideal clocks (−35)            −40.2        0.0          −17.5
+gate: crossings, unplanted                 98, 0        97, 0        97, 0
+gate: worst crossing (120)                 124.7        147.5        149.2
+gate                                       fail (wns)   pass         pass
+routed crossing nets, unplanted            98, 0        97, 0        97, 0
+flow after fill: setup SS, hold FF         +33.4, +2.4  +21.9, +5.9  +33.5, −4.6
+sign-off: setup SS, hold FF                +29.3, +7.6  +23.9, +9.0  +22.0, +4.8
+sign-off electrical                        pass         pass         pass
+flat: boundary skew SS, FF                 −14.8, 9.9   10.5, 18.7   −10.2, 14.8
+flat timing (46 items)                     pass         pass         pass
+=========================================  ===========  ===========  ===========
+
+Both other seeds pass the gate and close at sign-off and in flat timing,
+so the seed-1 gate miss is that placement's and not the flow's. ``make
+crossings STAGE=cts`` lists no unplanted crossing at seeds 2 and 3, where
+release 1.3's seed 2 had seven transient detours. The committed seed stays
+1.
+
+Seed 3 shows one weakness. The flow's own timing after fill reads hold at
+FF at −4.6 ps where sign-off reads +4.8 ps on the same layout, so the CI
+gate, which reads the flow's report, would stop a build at seed 3 although
+sign-off passes. Seed 1 reads +2.4 ps in the flow against +7.6 ps at
+sign-off. Sign-off's extraction was not compared with the flow's on that
+path. Seed 2's boundary skew at FF, 18.7 ps, keeps 1.3 ps of the plan's
+20 ps.
