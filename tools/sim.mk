@@ -7,7 +7,7 @@ FOUR_STATE_SIM := poppy
 # the bench top is lut_engine_tb
 define build_bench
 	@mkdir -p $(1)
-	$(VERILATOR) --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	$(VERILATOR) --binary --timing -j $(THREADS) -Wno-fatal -Werror-USERERROR -Wno-lint -Wno-style -Wno-UNOPTFLAT \
 		--output-groups $(THREADS) --output-split-cfuncs 1000 -O1 --top-module lut_engine_tb \
 		$(3) -Mdir $(1)/obj -o bench $(2) > $(1)/build.log 2>&1 \
 		|| { tail -20 $(1)/build.log; exit 1; }
@@ -18,6 +18,11 @@ run_bench = $(1) +test=$(2) +period_ns=0.709 > $(3) 2>&1
 
 # $(1): file list, $(2): run name, $(3): log, $(4): seed
 run_four_state = $(FOUR_STATE_SIM) sim -f $(1) --top lut_engine_tb --seed $(4) +test=$(2) +period_ns=0.709 > $(3) 2>&1
+
+# Elaboration alone in the four-state simulator. $(1): files, $(2): top,
+# $(3): parameter (NAME=VALUE) or empty, $(4): define (NAME=VALUE) or empty,
+# $(5): log file
+elaborate_four_state = $(FOUR_STATE_SIM) elab --top $(2) $(if $(3),-G $(3)) $(if $(4),-D $(4)) $(1) > $(5) 2>&1
 
 # A netlist runs from X on the kit's cell models, read as libraries, with their
 # timing left out, so every register starts unknown and only resets clear it.

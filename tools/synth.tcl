@@ -32,10 +32,9 @@ if {$env(KEEP_MODULES) ne ""} {
 # DESIGN
 
 set options [list -top $top]
-# ROWS reaches the tile through the package lut_sizes, since the top
-# instantiates the hardened tile without a parameter.
+# Both levels take ROWS from the package lut_sizes alone.
 if {$env(ROWS) ne ""} {
-    lappend options -parameter ROWS=$env(ROWS) -define LUT_ROWS=$env(ROWS)
+    lappend options -define LUT_ROWS=$env(ROWS)
 }
 foreach box $env(BLACKBOXES) {
     lappend options -blackbox $box

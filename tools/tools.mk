@@ -15,6 +15,11 @@ define run_synthesis
 	@grep -E 'FLOW-04[0-2]' $(1) || true
 endef
 
+# Elaboration alone, which must stop on an error for a design that is
+# refused. $(1): files, $(2): top, $(3): parameter (NAME=VALUE) or empty,
+# $(4): define (NAME=VALUE) or empty, $(5): log file
+elaborate_synthesis = $(SYNTHESIS) -e 'read_rtl -top $(2) $(if $(3),-parameter $(3)) $(if $(4),-define $(4)) $(1)' 'link_design' > $(5) 2>&1
+
 # LAYOUT
 
 # The top's timing repair runs at the router's high effort, a setting of its
@@ -41,7 +46,7 @@ LIBERTY := $(foreach vt,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib
 define run_equivalence
 	rm -rf $(2) && mkdir -p $(2)/in
 	$(SYNTHESIS) ref --top $(LEVEL) $(foreach lib,$(LIBERTY),--lib $(lib)) $(foreach box,$(BLACKBOXES),--blackbox $(box)) \
-		$(if $(ROWS),-G ROWS=$(ROWS) -D LUT_ROWS=$(ROWS)) --remove-port scan_out -o $(2)/in/ref.v --findings $(2)/in/findings.txt \
+		$(if $(ROWS),-D LUT_ROWS=$(ROWS)) --remove-port scan_out -o $(2)/in/ref.v --findings $(2)/in/findings.txt \
 		$(RTL_FILES) > $(2)/ref.log 2>&1 || { tail -20 $(2)/ref.log; exit 1; }
 	touch $(2)/in/ref.v.boxes
 	python3 tools/equivalence_netlist.py $(1) $(2)/in/netlist.v
