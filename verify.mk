@@ -35,7 +35,7 @@ bench: $(BENCH_DIR)/obj/bench
 ROWS8_DIR := build/bench_rows8
 ROWS8_RUNS := $(BENCH_RUNS)
 ROWS8_CASES := tests/cases/rows8
-ROWS8_OPTIONS := -GROWS=8 +define+BENCH_ROWS +define+LUT_ROWS=8
+ROWS8_OPTIONS := -GROWS=8 +define+LUT_ROWS=8
 
 $(ROWS8_DIR)/bench.stamp: FORCE
 	$(call stamp,$(BENCH_FILES) tools/sim.mk,bench $(ROWS8_OPTIONS))
@@ -48,29 +48,67 @@ bench_rows8: $(ROWS8_DIR)/obj/bench
 
 # LINT
 
-# The bench's design files at every ROWS allowed, with the top's parameter
-# and LUT_ROWS at that value. Any warning fails, and tb/lint.vlt waives the
-# intended ones one by one. A top set to 8 by its parameter alone, with the
-# tiles left at 10, must show at the tile ports.
+# The bench's design files at every ROWS allowed, set by LUT_ROWS. Any warning
+# fails, and tb/lint.vlt waives the intended ones one by one.
 LINT_ROWS := 4 6 8 10
 LINT_FILES := $(filter-out tb/lut_engine_tb.sv,$(BENCH_FILES))
 LINT_DIR := build/lint
 lint_command = $(VERILATOR) --lint-only -Wall --top-module lut_engine $(1) tb/lint.vlt $(LINT_FILES)
 
+# Every module takes ROWS, and LANES from it, as a local parameter.
+RTL_PARAMETER_FILES := $(wildcard rtl/*.sv)
+
+# ROWS SET APART
+
+# A level whose ROWS differs from the package's must not elaborate: the top or
+# the tile given ROWS 8 as a top's parameter, and each given it by an instance
+# (tests/cases/rows_apart). Nor may either level elaborate at an odd ROWS or
+# one outside 4 to 10. Each case must stop with an error that names ROWS, in
+# lint, in the four-state simulator and in synthesis. A case is TOP, with
+# ROWS=N for a top parameter or LUT_ROWS=N for the define.
+APART_CASES := lut_engine/ROWS=8 lut_tile/ROWS=8 engine_rows8 tile_rows8 \
+	lut_engine/LUT_ROWS=9 lut_tile/LUT_ROWS=9 lut_engine/LUT_ROWS=12 lut_tile/LUT_ROWS=2
+APART_DIR := build/rows_apart
+apart_top = $(firstword $(subst /, ,$(1)))
+apart_parameter = $(filter ROWS=%,$(word 2,$(subst /, ,$(1))))
+apart_define = $(filter LUT_ROWS=%,$(word 2,$(subst /, ,$(1))))
+apart_files = $(LINT_FILES) $(wildcard tests/cases/rows_apart/$(call apart_top,$(1)).sv)
+apart_log = $(APART_DIR)/$(2)_$(subst /,_,$(subst =,,$(1))).log
+
+# $(1): case, $(2): log file
+apart_lint = $(VERILATOR) --lint-only -Wno-fatal -Werror-USERERROR --top-module $(call apart_top,$(1)) \
+	$(if $(call apart_parameter,$(1)),-G$(call apart_parameter,$(1))) $(if $(call apart_define,$(1)),+define+$(call apart_define,$(1))) \
+	$(call apart_files,$(1)) > $(2) 2>&1
+apart_four_state = $(call elaborate_four_state,$(call apart_files,$(1)),$(call apart_top,$(1)),$(call apart_parameter,$(1)),$(call apart_define,$(1)),$(2))
+apart_synthesis = $(call elaborate_synthesis,$(call apart_files,$(1)),$(call apart_top,$(1)),$(call apart_parameter,$(1)),$(call apart_define,$(1)),$(2))
+
+# $(1): kinds of elaboration (lint, four_state, synthesis); counts into
+# passed and failed
+apart_checks = $(foreach kind,$(1),$(foreach case,$(APART_CASES), \
+	$(call apart_$(kind),$(case),$(call apart_log,$(case),$(kind))); \
+	if [ $$? -ne 0 ] && grep -qiE 'error.*ROWS' $(call apart_log,$(case),$(kind)); then passed=$$((passed+1)); \
+	else failed=$$((failed+1)); echo "$(kind): $(case) elaborated or stopped on another error, see $(call apart_log,$(case),$(kind))"; fi;))
+
 lint:
-	@mkdir -p $(LINT_DIR)
+	@mkdir -p $(LINT_DIR) $(APART_DIR)
 	@passed=0; failed=0; \
 	for rows in $(LINT_ROWS); do \
 		log=$(LINT_DIR)/rows$$rows.log; \
-		if $(call lint_command,-GROWS=$$rows +define+LUT_ROWS=$$rows) > $$log 2>&1 \
+		if $(call lint_command,+define+LUT_ROWS=$$rows) > $$log 2>&1 \
 			&& ! grep -qE '^%(Warning|Error)' $$log; then passed=$$((passed+1)); \
 		else failed=$$((failed+1)); echo "lint at ROWS $$rows failed, see $$log"; grep -E '^%(Warning|Error)' $$log; fi; \
 	done; \
-	log=$(LINT_DIR)/top_apart.log; \
-	$(call lint_command,-GROWS=8) > $$log 2>&1; \
-	if grep -qE "^%Warning-WIDTH.*'idx_data'" $$log; then passed=$$((passed+1)); \
-	else failed=$$((failed+1)); echo "lint of a top at ROWS 8 over tiles at 10 shows no width warning, see $$log"; fi; \
+	found=$$(grep -nE '^\s*parameter\s+(int\s+)?(ROWS|LANES)\b' $(RTL_PARAMETER_FILES)); \
+	if [ -z "$$found" ]; then passed=$$((passed+1)); \
+	else failed=$$((failed+1)); echo "ROWS or LANES can be overridden:"; echo "$$found"; fi; \
+	$(call apart_checks,lint) \
 	echo "lint: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
+
+rows_apart:
+	@mkdir -p $(APART_DIR)
+	@passed=0; failed=0; \
+	$(call apart_checks,four_state synthesis) \
+	echo "rows_apart: $$passed passed, $$failed failed"; [ $$failed -eq 0 ]
 
 # MODEL AND OWN SCRIPTS
 
@@ -112,11 +150,11 @@ test_slack_gate:
 
 .PHONY: test_slack_gate
 
-test: test_slack_gate test_model lint test_check_floorplan test_ir_instances test_ir_maps test_power_ratio test_scan_shift \
+test: test_slack_gate test_model lint rows_apart test_check_floorplan test_ir_instances test_ir_maps test_power_ratio test_scan_shift \
 	test_four_state test_vt_share bench bench_rows8 busy_check test_busy_check reset_order
-	@echo "15 passed, 0 failed"
+	@echo "16 passed, 0 failed"
 
-.PHONY: bench bench_rows8 lint test_model test_ir_instances ir_instances test
+.PHONY: bench bench_rows8 lint rows_apart test_model test_ir_instances ir_instances test
 
 # HAND-OFF STIMULUS
 

@@ -8,7 +8,7 @@ The target is ASAP7 with one core clock ``clk`` of 709 ps (1.41 GHz) at SS, 0.63
 Sizing parameter
 ----------------
 
-``ROWS`` is the number of PE rows per tile. It is a parameter of both ``lut_tile`` and ``lut_engine``, even, and allowed from 4 to 10. The requirements plan on 8. The hardened tile is instantiated without a parameter override, which sign-off requires of a hardened level, so both modules take their default from the package ``lut_sizes``, and the define ``LUT_ROWS`` sets it. ``make ... ROWS=N`` gives both levels N that way, and the top's parameter must stay at the package's value: a top set apart from its tiles shows in ``make lint`` as width warnings at the tile ports. A layout at another ROWS also needs ``PIN_PLACEMENT`` empty, since the kept pins are those of ROWS = 10, and sign-off's configurations read the RTL at the package's default only (design review, K3). A trial synthesis at 8 and at 10 (runs/trial_synthesis.rst) set it to 10, which is the design value. Figures that depend on ROWS keep their formula, and a value at 8 is kept only where it shows what the trial compared. ``LANES`` = ceil(ROWS/8) is the number of table lanes, 2 at ROWS = 10. ROWS must be even because a 64-bit activation beat holds two chunks and a K-step must start on a beat boundary.
+``ROWS`` is the number of PE rows per tile, even, and allowed from 4 to 10. The requirements plan on 8. It is set once, in the package ``lut_sizes`` by the define ``LUT_ROWS``, and every module that depends on it, ``lut_tile`` and ``lut_engine`` among them, takes it from there as a local parameter. No module has a ROWS parameter that an instance or a tool can override, because the hardened tile is instantiated without a parameter override, which sign-off requires of a hardened level, and a top set apart from its tiles would give wrong sums. An override of ROWS on either level, as an instance's parameter or a top parameter given to the simulator, lint or synthesis, stops the elaboration with an error (``make lint``, ``make rows_apart``). ``make ... ROWS=N`` builds both levels at N through ``LUT_ROWS``, each in a build folder named by N, and the top reads the tile's views from the folder of the same N. The floorplan check fails a top whose tile inputs are left open or whose connections name pins that the tile's view lacks, which is how a top laid out against tile views of another ROWS shows. A layout at another ROWS also needs ``PIN_PLACEMENT`` empty, since the kept pins are those of ROWS = 10, and the tile grid ECO's north span (9.9 to 25.7 um) checked against the new tile's pins. Sign-off's configurations read the RTL at the package's default only (design review, K3), so a sign-off at another ROWS needs the package's default, the bench's ROWS default and the vector files in tests/cases (``model/gen_cases.py N``) changed together. Both levels also refuse to elaborate at an odd ROWS or one outside 4 to 10. A trial synthesis at 8 and at 10 (runs/trial_synthesis.rst) set it to 10, which is the design value. Figures that depend on ROWS keep their formula, and a value at 8 is kept only where it shows what the trial compared. ``LANES`` = ceil(ROWS/8) is the number of table lanes, 2 at ROWS = 10. ROWS must be even because a 64-bit activation beat holds two chunks and a K-step must start on a beat boundary.
 
 The RTL default is ROWS = 10. ``model/gen_cases.py`` writes the committed vector files for the ROWS given as its argument: tests/cases holds them at ROWS = 10 (``python3 model/gen_cases.py 10``) and tests/cases/rows8 at ROWS = 8 (``python3 model/gen_cases.py 8 --out tests/cases/rows8``).
 
@@ -33,7 +33,7 @@ Data flow
 - The column's accumulator adds the column sum, shifted left by the plane number, into slot j. Output channel 32t + 4j + c of tile t, column c, slot j is the sum over K-steps and planes, modulo 2^24.
 - On the last K-step and plane of a block the sum goes to a drain buffer instead, so the next block starts at once. The drain returns 64 result beats per block on the 96-bit result port.
 
-Number widths follow from the extreme chunk. An entry lies in −512..511. A negated −512 is +512, so a PE value needs 11 bits. A column of ROWS values of +512 sums to 512·ROWS (4,096 at 8, 5,120 at 10), which needs 14 bits for ROWS 5 to 10. A 13-bit sum would wrap on this pattern at 8 rows, and on saturated positive data (508·ROWS = 5,080) at 10 rows.
+Number widths follow from the extreme chunk. An entry lies in −512..511. A negated −512 is +512, so a PE value needs 11 bits. A column of ROWS values of +512 sums to 512·ROWS (4,096 at 8, 5,120 at 10), which needs 14 bits from ROWS = 8 on, since a 13-bit sum holds at most 4,095. The sum is 14 bits at every ROWS. A 13-bit sum would wrap on this pattern at 8 rows, and on saturated positive data (508·ROWS = 5,080) at 10 rows.
 
 Units
 -----
@@ -471,9 +471,9 @@ reset_both   both resets from a random start state
 scan_clock   ``test_mode`` = 1 and ``scan_en`` = 0, both trees on ``scan_clk``, APB, resets and two jobs
 ===========  ========================================================================================================
 
-The bench takes ROWS as a parameter, and a bench built with ``BENCH_ROWS`` defined passes it to the top (netlists have no parameters, so sign-off's bench leaves the design at its default). The ROWS = 8 bench also sets ``LUT_ROWS``, from which the tiles take theirs. ``make test`` builds it at ROWS = 10 and at ROWS = 8, the value the requirements plan on, and runs all twelve runs at both, each on the vector files of its own ROWS. At ROWS = 8 the case r1_b1_n1 (every activation −128, every index 8, B = K = N = 1) must give 4,096 on every output channel.
+The bench takes ROWS as a parameter of its own, for its widths and expected results, and reads it back from INFO at the start of every run, so a bench built at a ROWS other than the design's fails every run. The ROWS = 8 bench sets its parameter and ``LUT_ROWS`` to 8. ``make test`` builds it at ROWS = 10 and at ROWS = 8, the value the requirements plan on, and runs all twelve runs at both, each on the vector files of its own ROWS. At ROWS = 8 the case r1_b1_n1 (every activation −128, every index 8, B = K = N = 1) must give 4,096 on every output channel.
 
-``make lint`` lints the top's RTL with the bench's cell models at ROWS 4, 6, 8 and 10 with every Verilator warning enabled, and fails on any warning. The intended warnings are waived one by one in ``tb/lint.vlt``, each by rule, file and message, with its reason. A tile built at a ROWS other than the top's shows there as width warnings on its table and index ports.
+``make lint`` lints the top's RTL with the bench's cell models at ROWS 4, 6, 8 and 10 with every Verilator warning enabled, and fails on any warning. The intended warnings are waived one by one in ``tb/lint.vlt``, each by rule, file and message, with its reason. ``make lint`` and ``make rows_apart`` also give ROWS = 8 to the top and to the tile, each as a top parameter and as an instance's parameter (tests/cases/rows_apart), and set ``LUT_ROWS`` to 9, 12 and 2, and require each of these eight cases to stop with an error that names ROWS, in lint, in the four-state simulator and in synthesis. On the release 1.4 RTL, whose two levels still had a ROWS parameter, all twelve override cases elaborated, and without the range check all twelve cases of an odd or outside ROWS did. ``make lint`` also fails if any file in rtl/ declares ROWS or LANES as a parameter rather than a local parameter, which it found in eight files of the release 1.4 RTL.
 
 All runs carry a handshake monitor that fails any transfer at an edge where its domain's reset is asserted, and an assertion that ``idx_ready`` stays high from a job's first to its last accepted index beat whenever K·B ≥ 9 and every source and the sink are ready. Only ``sustained`` and ``virus`` print the throughput figure, since sign-off requires 100 in every run that prints it. All twelve runs pass at ROWS = 10 in the simulator and in the sign-off bench check, and both throughput figures are 100. Sign-off power and IR use the ``virus`` run, which must draw at least 1.3 times the standard-cell power of ``sustained``.
 

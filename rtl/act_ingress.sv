@@ -1,6 +1,6 @@
 // Activation input register and one beat FIFO per table lane.
 module act_ingress #(
-  parameter  int ROWS  = 10,
+  localparam int ROWS  = lut_sizes::ROWS,
   localparam int LANES = (ROWS + 7) / 8
 ) (
   input  logic                clk,

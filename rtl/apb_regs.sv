@@ -1,6 +1,6 @@
 // Configuration, start and status registers, accessed once per request in the core domain.
 module apb_regs #(
-  parameter int ROWS = 10
+  localparam int ROWS = lut_sizes::ROWS
 ) (
   input  logic        clk,
   input  logic        rst_n,

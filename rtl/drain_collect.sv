@@ -1,6 +1,6 @@
 // Drains the tiles' result slots in order through the result FIFO to the result port.
 module drain_collect #(
-  parameter int ROWS = 10
+  localparam int ROWS = lut_sizes::ROWS
 ) (
   input  logic          clk,
   input  logic          rst_n,

@@ -1,6 +1,6 @@
 // One tile's slice of the index port, with its own copy of the FIFO control.
 module idx_ingress #(
-  parameter int ROWS = 10
+  localparam int ROWS = lut_sizes::ROWS
 ) (
   input  logic               clk,
   input  logic               rst_n,

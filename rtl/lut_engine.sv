@@ -1,6 +1,6 @@
 // Lookup matrix engine: eight tiles behind shared activation, index, result and APB ports.
 module lut_engine #(
-  parameter  int ROWS  = lut_sizes::ROWS,          // leave at the tiles' value
+  localparam int ROWS  = lut_sizes::ROWS,
   localparam int LANES = (ROWS + 7) / 8
 ) (
   input  logic                clk,
@@ -76,6 +76,12 @@ module lut_engine #(
   logic [767:0]        drn_data;
   logic [8:0][7:0]     scan_chain;               // chain entry of each tile, then the exit
 
+  // SIZE
+
+  if (ROWS < 4 || ROWS > 10 || ROWS % 2 != 0) begin : g_rows_refused
+    $error("ROWS %0d is not an even value from 4 to 10", ROWS);
+  end
+
   // CLOCKS AND RESETS
 
   clk_mux u_core_clock_mux (
@@ -130,9 +136,7 @@ module lut_engine #(
     .access_error (access_error)
   );
 
-  apb_regs #(
-    .ROWS (ROWS)
-  ) u_apb_regs (
+  apb_regs u_apb_regs (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .access     (access),
@@ -151,9 +155,7 @@ module lut_engine #(
 
   // ACTIVATIONS AND TABLES
 
-  act_ingress #(
-    .ROWS (ROWS)
-  ) u_act_ingress (
+  act_ingress u_act_ingress (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .scan_en    (scan_en),
@@ -168,9 +170,7 @@ module lut_engine #(
     .lane_pairs (lane_pairs)
   );
 
-  table_builder #(
-    .ROWS (ROWS)
-  ) u_table_builder (
+  table_builder u_table_builder (
     .clk        (core_clk),
     .rst_n      (core_rst_n),
     .lane_send  (lane_send),
@@ -183,9 +183,7 @@ module lut_engine #(
 
   // SEQUENCER
 
-  seq_ctrl #(
-    .ROWS (ROWS)
-  ) u_seq_ctrl (
+  seq_ctrl u_seq_ctrl (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .start         (start),
@@ -221,9 +219,7 @@ module lut_engine #(
       tile_rst_n <= core_rst_n;
     end
 
-    idx_ingress #(
-      .ROWS (ROWS)
-    ) u_idx (
+    idx_ingress u_idx (
       .clk       (core_clk),
       .rst_n     (core_rst_n),
       .scan_en   (scan_en),
@@ -260,9 +256,7 @@ module lut_engine #(
 
   // DRAIN
 
-  drain_collect #(
-    .ROWS (ROWS)
-  ) u_drain_collect (
+  drain_collect u_drain_collect (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),

@@ -1,8 +1,8 @@
 // Sizes that the hardened tile and the top must share.
 package lut_sizes;
 
-  // PE rows per tile, even, 4 to 10. The tile is hardened and takes no
-  // parameter from the top, so both levels read ROWS here, set by LUT_ROWS.
+  // PE rows per tile, even, 4 to 10. Every module takes ROWS from here as a
+  // local parameter, so no override can set one level apart from the other.
 `ifdef LUT_ROWS
   localparam int ROWS = `LUT_ROWS;
 `else

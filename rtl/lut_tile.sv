@@ -1,6 +1,6 @@
 // Hardened tile of ROWS by four lookup PEs feeding four column accumulators.
 module lut_tile #(
-  parameter  int ROWS  = lut_sizes::ROWS,
+  localparam int ROWS  = lut_sizes::ROWS,
   localparam int LANES = (ROWS + 7) / 8
 ) (
   input  logic                clk,
@@ -42,6 +42,12 @@ module lut_tile #(
   logic [3:0][23:0]     drain_out;
   logic [7:0]           drain_pointer;       // one-hot
   logic                 drain_clk;
+
+  // SIZE
+
+  if (ROWS < 4 || ROWS > 10 || ROWS % 2 != 0) begin : g_rows_refused
+    $error("ROWS %0d is not an even value from 4 to 10", ROWS);
+  end
 
   // SCAN
 

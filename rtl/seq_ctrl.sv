@@ -1,6 +1,6 @@
 // Index beat sequencer with the table lane sequencers and the drain credits.
 module seq_ctrl #(
-  parameter  int ROWS  = 10,
+  localparam int ROWS  = lut_sizes::ROWS,
   localparam int LANES = (ROWS + 7) / 8
 ) (
   input  logic               clk,

@@ -1,6 +1,6 @@
 // Builds the eight signed subset sums of one chunk per lane for the table bus.
 module table_builder #(
-  parameter  int ROWS  = 10,
+  localparam int ROWS  = lut_sizes::ROWS,
   localparam int LANES = (ROWS + 7) / 8
 ) (
   input  logic                clk,

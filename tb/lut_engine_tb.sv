@@ -3,7 +3,7 @@
 module lut_engine_tb;
 
   // SIZES
-  parameter int ROWS = 10;                      // passed to the design, compared with INFO
+  parameter int ROWS = 10;                      // compared with INFO
   localparam int TILES = 8;
   localparam int COLUMNS = 4;
   localparam int SLOTS = 8;
@@ -68,16 +68,9 @@ module lut_engine_tb;
   logic apb_pready;
   logic apb_pslverr;
 
-  // Netlists have no parameters, so only a bench built with BENCH_ROWS
-  // passes ROWS to the top, and INFO shows any mismatch. The tiles take
-  // theirs from LUT_ROWS.
-`ifdef BENCH_ROWS
-  lut_engine #(
-    .ROWS (ROWS)
-  ) dut (
-`else
+  // The design takes ROWS from LUT_ROWS alone, and INFO shows a bench
+  // built at another value.
   lut_engine dut (
-`endif
     .clk         (clk_pin),
     .apb_clk     (apb_clk_pin),
     .scan_clk    (scan_clk),
