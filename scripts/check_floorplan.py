@@ -54,6 +54,27 @@ def read_lef_sizes(paths):
     return sizes, classes
 
 
+def read_lef_pins(paths):
+    pins = defaultdict(dict)
+    for path in paths:
+        macro = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                elif macro and words[:1] == ["PIN"]:
+                    pin = words[1]
+                    pins[macro][pin] = {"direction": None, "use": "SIGNAL"}
+                elif pin and words[:1] in (["DIRECTION"], ["USE"]):
+                    pins[macro][pin][words[0].lower()] = words[1]
+                elif words[:1] == ["END"] and pin and words[1:2] == [pin]:
+                    pin = None
+                elif words[:1] == ["END"] and macro and words[1:2] == [macro]:
+                    macro = None
+    return pins
+
+
 def read_settings(path):
     settings = {}
     with open(path) as tcl:
@@ -311,6 +332,22 @@ def main():
             gaps = [(b[1]["place"][0] - a[1]["place"][0]) / dbu - width for a, b in zip(tiles, tiles[1:])]
             checker.check("channels", gaps and max(gaps) <= target["channel_um"] and min(gaps) >= 0,
                           f"gaps {min(gaps, default=0):.2f} to {max(gaps, default=0):.2f} um against at most {target['channel_um']} um")
+
+        # Every input of every tile is driven, and every connection names a pin
+        # of the tile's view. A top built at another ROWS than its tiles' views
+        # leaves index and table inputs open or names pins they lack.
+        pins = read_lef_pins(args.lef).get(target["macro"], {})
+        inputs = {name for name, pin in pins.items() if pin["direction"] == "INPUT" and pin["use"] not in ("POWER", "GROUND")}
+        connected = defaultdict(set)
+        for connections in design["nets"].values():
+            for instance, pin in connections:
+                connected[instance].add(pin)
+        open_inputs = [f"{name}/{pin}" for name, _ in tiles for pin in sorted(inputs - connected[name])]
+        foreign = [f"{name}/{pin}" for name, _ in tiles for pin in sorted(connected[name] - set(pins))]
+        checker.check("macro pins", bool(tiles and inputs) and not open_inputs and not foreign,
+                      f"{len(inputs)} inputs on each of {len(tiles)} {target['macro']} instances, {len(open_inputs)} open, "
+                      f"{len(foreign)} connections to pins not in the view"
+                      + (f", such as {(open_inputs + foreign)[0]}" if open_inputs or foreign else ""))
 
         # The top's own cells stand in the bands above and below the row of
         # tiles, never beside a tile or over one.

@@ -4,7 +4,7 @@ BUSBITCHARS "[]" ;
 DESIGN lut_engine ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 140000 180000 ) ;
-COMPONENTS 18 ;
+COMPONENTS 19 ;
     - tile_0 lut_tile + FIXED ( 10000 10000 ) N ;
     - tile_1 lut_tile + FIXED ( 75622 10000 ) N ;
     - flop_0 SDFHx1_ASAP7_75t_R + PLACED ( 130000 2000 ) N ;
@@ -23,6 +23,7 @@ COMPONENTS 18 ;
     - end_5 INVx2_ASAP7_75t_R + PLACED ( 132000 3350 ) FS ;
     - end_6 INVx2_ASAP7_75t_R + PLACED ( 132000 3620 ) N ;
     - end_7 INVx2_ASAP7_75t_R + PLACED ( 132000 3890 ) FS ;
+    - tie_0 TIELOx1_ASAP7_75t_R + PLACED ( 134000 2000 ) N ;
 END COMPONENTS
 PINS 16 ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL + PORT + LAYER M4 ( -42 -12 ) ( 42 12 ) + FIXED ( 42 90000 ) N ;
@@ -42,7 +43,7 @@ PINS 16 ;
     - scan_out[6] + NET scan_out[6] + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER M5 ( -12 -42 ) ( 12 42 ) + FIXED ( 131164 42 ) N ;
     - scan_out[7] + NET scan_out[7] + DIRECTION OUTPUT + USE SIGNAL + PORT + LAYER M5 ( -12 -42 ) ( 12 42 ) + FIXED ( 131356 42 ) N ;
 END PINS
-NETS 40 ;
+NETS 41 ;
     - scan_in[0] ( PIN scan_in[0] ) ( tile_0 scan_in[0] ) + USE SIGNAL ;
     - scan_in[1] ( PIN scan_in[1] ) ( tile_0 scan_in[1] ) + USE SIGNAL ;
     - scan_in[2] ( PIN scan_in[2] ) ( tile_0 scan_in[2] ) + USE SIGNAL ;
@@ -83,5 +84,6 @@ NETS 40 ;
     - scan_out[5] ( end_5 Y ) ( PIN scan_out[5] ) + USE SIGNAL ;
     - scan_out[6] ( end_6 Y ) ( PIN scan_out[6] ) + USE SIGNAL ;
     - scan_out[7] ( end_7 Y ) ( PIN scan_out[7] ) + USE SIGNAL ;
+    - index_0 ( tie_0 L ) ( tile_0 idx_data[0] ) ( tile_1 idx_data[0] ) + USE SIGNAL ;
 END NETS
 END DESIGN
