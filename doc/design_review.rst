@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding came with a failing case and was checked against the plan, which was then fixed. Rows R1 to R10 come from the review of the first plan. Rows S1 to S5 come from a second review, of the revised plan. Rows T1 to T6 come from a review of the tile's port budgets and the top's floorplan as built, which were added to the plan later. Rows G1 to G5 come from a review of the grid ECO of release 1.2 (plan, grid ECO), given the requirements and the changed plan alone. Rows C1 to C5 come from a review of release 1.3's change, the registered drain credits and the planted crossings of the tile row, given the requirements, the changed plan, the interface specification and the RTL change, with the routed top of seed 1 to read hold from. Rows P1 to P6 come from a review of the kept pin placement of the top, given the requirements and the changed plan alone. Rows K1 to K4 come from a review of release 1.4's changes to the plan (ROWS through the package ``lut_sizes``, the crossing steps' copy and planting rules, the clock leaf size trim, and the scan and bench notes), given the requirements and the changed plan alone.
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and the plan. Each finding came with a failing case and was checked against the plan, which was then fixed. Rows R1 to R10 come from the review of the first plan. Rows S1 to S5 come from a second review, of the revised plan. Rows T1 to T6 come from a review of the tile's port budgets and the top's floorplan as built, which were added to the plan later. Rows G1 to G5 come from a review of the grid ECO of release 1.2 (plan, grid ECO), given the requirements and the changed plan alone. Rows C1 to C5 come from a review of release 1.3's change, the registered drain credits and the planted crossings of the tile row, given the requirements, the changed plan, the interface specification and the RTL change, with the routed top of seed 1 to read hold from. Rows P1 to P6 come from a review of the kept pin placement of the top, given the requirements and the changed plan alone. Rows K1 to K4 come from a review of release 1.4's changes to the plan (ROWS through the package ``lut_sizes``, the crossing steps' copy and planting rules, the clock leaf size trim, and the scan and bench notes), given the requirements and the changed plan alone. Rows L1 to L6 come from a review of release 1.5's change, which makes ROWS a local parameter taken from the package in every module, given the requirements and the changed plan alone.
 
 .. list-table::
    :header-rows: 1
@@ -15,7 +15,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R1
      - A 13-bit column sum overflows. Activations of −128 with every plane weight −1 give index 8 and +512 in every PE, so the sum is 4,096 at 8 rows and wraps to −4,096. At 10 rows saturated positive data (10 × 508 = 5,080) wraps as well.
      - high
-     - PE value 11 bits (inverted entry plus carry-in), column sum 14 bits for ROWS 5 to 10, reference model at full width.
+     - PE value 11 bits (inverted entry plus carry-in), column sum 14 bits at every ROWS (needed from ROWS 8 on), reference model at full width.
      - ``+test=extremes`` with vector cases r1_b1 (B = 1), r1_b4 (B = 4), r1_pos_b1 and rand_b2 from the model's generator, against their result files. Passes. Model tests at ROWS 8 and 10 pass.
    * - R2
      - The top's IR share cannot be met with an ordinary mesh. At 3 to 5 W/mm² over the tile, a mesh that dropped 1.3% at 1.6 W/mm² drops 2.7 to 4% against the top's 1.8%, and same-rail bumps are 70.7 um apart, not 50.
@@ -200,8 +200,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - K1
      - A top whose ``ROWS`` parameter is set apart from ``LUT_ROWS`` gets tiles at the package's value, and nothing stops it: lint at one define sees both levels agree, and a top rebuilt alone at ROWS = 8 would connect 128 index bits to a tile view of 160.
      - medium
-     - None in release 1.4. ``make lint`` sets both together at ROWS 4, 6, 8 and 10 and also lints a top set by its parameter alone, which must show the width warnings; the tile's build folder is named by ROWS, so a top at ROWS = 8 reads a tile built at 8. The top's parameter is kept because the specification names ROWS a parameter of both levels; the weakness is listed in the README.
-     - ``make lint`` (5 items, the apart case among them).
+     - Release 1.5: every module takes ROWS from the package as a local parameter, so an override of either level's ROWS, by an instance or by a tool's top parameter, stops the elaboration with an error. Release 1.4 kept the top's parameter and only linted a top set apart, which showed width warnings but built.
+     - ``make lint`` and ``make rows_apart`` (the top and the tile at ROWS 8 by either kind of override, refused in lint, the four-state simulator and synthesis).
    * - K2
      - A chain of two shared inverters, G1 feeding G2, both north with loads in both bands: G2's copy in the south takes its input from G1, an original, so the new rule does not apply and the net from G1 to the copy crosses the row from a gate.
      - medium
@@ -217,5 +217,35 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - low
      - The sentence is release 1.3's, from its crossing report, and was not read again. In run 72 flat timing puts every register of ``clk`` in the hierarchy within 42.8 ps at SS and 35.7 ps at FF (underated arrivals), so no pair between the bands is 50 ps apart; the plan now says so.
      - ``make flat_timing`` (run 72).
+   * - L1
+     - A tile hardened at ROWS = 10 and a top built at 8 against its views leaves the tiles' index inputs above bit 127 open. Equivalence (tile as a black box), the bench (one package value) and INFO (the top's value) all pass, and every sum is wrong.
+     - high
+     - Each ROWS builds in its own folder and the top reads the tile's views from the folder of the same ROWS. The floorplan check now fails a top with any tile input left open, or a connection to a pin that the tile's view lacks.
+     - ``make test_check_floorplan`` (cases ``floorplan_bad_tile_input`` and ``floorplan_bad_tile_pin``); ``check_floorplan`` on the top, 351 inputs on each of 8 tiles, none open. Not shown on a top laid out at ROWS 8 against views at 10.
+   * - L2
+     - ``make signoff ROWS=8`` cannot pass, because sign-off reads the RTL at the package's default, and the plan gave no way to sign off at another ROWS.
+     - medium
+     - The plan says what a sign-off at another ROWS changes together: the package's default, the bench's ROWS default and the vector files.
+     - Not covered by a run at ROWS 8 (K3).
+   * - L3
+     - The tile grid ECO was taken to place its M6 segments at fixed heights of the 10-row tile, which a shorter tile would put off the die.
+     - medium
+     - Not as stated: the segments' heights come from the topmost M5 straps, found by query. Only the x span of the north pin field (9.9 to 25.7 um) is fixed, and the plan says to check it for a new tile.
+     - Not covered at another ROWS.
+   * - L4
+     - An odd or out-of-range ``LUT_ROWS`` (9, or 12) elaborates, and INFO and the bench agree on it, so nothing stops a K-step that starts in the middle of a beat.
+     - low
+     - Both levels stop the elaboration unless ROWS is even and from 4 to 10, and the bench's build turns that ``$error`` into an error.
+     - ``make lint`` and ``make rows_apart`` (``LUT_ROWS`` 9, 12 and 2; all twelve cases elaborated without the check).
+   * - L5
+     - The apart cases cover only the two levels. A submodule that kept an overridable ROWS, used only for counter limits, would show no width warning.
+     - low
+     - ``make lint`` fails on any file in rtl/ that declares ROWS or LANES as a parameter rather than a local parameter.
+     - ``make lint`` (it found eight such files in the release 1.4 RTL).
+   * - L6
+     - The plan said a column sum needs 14 bits for ROWS 5 to 10, but 512·ROWS fits 13 signed bits up to ROWS 7.
+     - low
+     - The plan now says 14 bits are needed from ROWS 8 on. The sum is 14 bits at every ROWS, so the RTL is unchanged.
+     - ``extremes`` at ROWS 10 and 8 (R1).
 
 The bench runs at ROWS = 10, and ``make test`` also runs it at ROWS = 8 on vector files of that size (tests/cases/rows8). All twelve runs (``sustained``, ``virus``, ``planes``, ``stalls``, ``extremes``, ``drain_stall``, ``late_act``, ``apb``, ``reset_core``, ``reset_apb``, ``reset_both`` and ``scan_clock``) pass in the simulator and in the sign-off bench check. The model tests pass, and the vector files in tests/cases are generated at ROWS = 10 and those in tests/cases/rows8 at ROWS = 8.
