@@ -234,6 +234,26 @@ Seed 3 shows one weakness. The flow's own timing after fill reads hold at
 FF at −4.6 ps where sign-off reads +4.8 ps on the same layout, so the CI
 gate, which reads the flow's report, would stop a build at seed 3 although
 sign-off passes. Seed 1 reads +2.4 ps in the flow against +7.6 ps at
-sign-off. Sign-off's extraction was not compared with the flow's on that
-path. Seed 2's boundary skew at FF, 18.7 ps, keeps 1.3 ps of the plan's
+sign-off.
+
+The seed-3 miss was traced afterwards. The flow's worst hold at FF is
+``res_ready`` to ``u_drain_collect.reserved[2]/D`` in the scan_clk group,
+which the flow times because its constraints leave ``test_mode`` and
+``scan_en`` free. Sign-off times the same path in its shift mode at FF and
+passes it:
+
+::
+
+    flow, fill report        input reference 280.5  arrival 343.2  required 347.8  slack  -4.6
+    sign-off, shift FF       input reference 294.2  arrival 358.1  required 352.8  slack  +5.3
+
+The data path is within 1.2 ps in the two, and the capture clock within
+5 ps. The rest is the input delay's reference: the port budgets count from
+the mean arrival of scan_clk at the registers, and the flow, with both
+modes free, finds it 13.7 ps earlier than sign-off's shift mode does,
+where ``scan_en`` is held at 1. A report from a session with the fast
+corner alone read -3.6 ps, so the second corner is not the cause. On this
+kind of path the flow's gate is stricter than sign-off, and it can stop a
+seed that sign-off would pass, as at seed 3. At seeds 1 and 3 the flow's
+hold at FF reads below sign-off's, and no seed has shown the reverse. Seed 2's boundary skew at FF, 18.7 ps, keeps 1.3 ps of the plan's
 20 ps.
