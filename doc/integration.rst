@@ -4,11 +4,20 @@ Integration notes
 The engine is handed to the NPU as one hardened block, ``lut_engine``, with
 its eight ``lut_tile`` instances inside. ``make handoff`` builds both levels
 from a clean checkout and gathers what the chip needs in ``build/handoff``.
-The hand-off is release 1.4: release 1.1's tile and a top whose
+The hand-off is release 1.5: release 1.1's tile and a top whose
 configuration crossing holds its answer through a core reset and drops a
 request that no transfer made, with the metal-only grid ECO of release 1.2
-at both levels. Figures below come from run 72, its clean run, on the
-ECO'd levels (runs/release.rst), unless another run is named.
+at both levels. Figures below come from run 72, release 1.4's clean run, on
+the ECO'd levels (runs/release.rst), unless another run is named. Run 75,
+release 1.5's clean run, built the same four GDS files.
+
+Changes at the interface in release 1.5
+---------------------------------------
+
+None. Release 1.5 changes only how ``ROWS`` is set in the RTL: every
+module takes it from the package ``lut_sizes``, which the define
+``LUT_ROWS`` sets, so no tool or instance can give the top and its tiles
+different values. The netlists, layouts and views are release 1.4's.
 
 Changes at the interface in release 1.4
 ---------------------------------------

@@ -1,6 +1,57 @@
 Release runs
 ============
 
+Release 1.5 (run 75)
+--------------------
+
+Release 1.5 makes ``ROWS`` a local parameter, taken from the package
+``lut_sizes``, in every module, so that no override can set the top apart
+from its tiles, and makes both levels refuse a ROWS that is odd or outside
+4 to 10. At ROWS = 10 the two synthesized netlists are byte for byte
+release 1.4's, so the layouts were not expected to move.
+
+Run 75 is ``make signoff THREADS=8 RECORD=--record`` on a clean clone of
+commit 3473e48. Every step passed, in 1 hour 2 minutes, and it built run
+72's layouts:
+
+::
+
+    bbaaeb4b5cdd9a21...  build/lut_engine/lut_engine.gds            (run 72)
+    b11e684e7d79a4c2...  build/lut_engine_grid_eco/lut_engine.gds   (run 72)
+    4a4c613c5302cdf7...  build/lut_tile/lut_tile.gds                (release 1.3)
+    d857205f8577664b...  build/lut_tile_grid_eco/lut_tile.gds       (release 1.3)
+
+    SIGNOFF PASS lut_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lut_tile_sustained: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lut_engine: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS lut_tile_grid_eco: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lut_tile_grid_eco_sustained: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS lut_engine_grid_eco: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The ECO configurations' frozen check passed 7 of 7 items at both levels.
+On the ECO'd top, sign-off read setup +29.3 ps, hold +7.6 ps, drop 1.309%
+against the goal of 1.34%, and 222.72 mW of virus power, as in run 72.
+Mutants: 100% of the top's and 95% of its control mutants caught, as
+before. The own checks gave release 1.4's results: power ratio 1.409
+(tile) and 1.392 (top), 0 of 16 instance rails over 3%, flat timing 46 of
+46 (boundary skew 9.9 ps at FF), 8 of 8 chains shifted at each level, no
+unknown control output after reset, shift hold PASS, SLVT 4.77% and 10.40%.
+``RECORD=--record`` left ``runs/signoff.csv`` unchanged.
+
+``signoff run --release`` then ran on the tile's ECO configuration and,
+after it, on the top's, and ``make handoff`` and ``make handoff_load`` ran
+on the same clone:
+
+::
+
+    SIGNOFF PASS lut_tile_grid_eco: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lut_engine_grid_eco: 31 passed; not applicable: antenna, rebuilt, faults
+    handoff_load PASS (files_missing 0, worst_setup_SS 33.4, worst_hold_FF 4.0)
+
+Every hand-off file (GDS, LEF, Liberty, netlists, SPEF, constraints, grid
+description and virus stimulus) has the SHA-256 of run 72's. Only the
+load logs and the load report's run times differ.
+
 Release 1.4 (runs 71 and 72)
 ----------------------------
 
