@@ -68,6 +68,8 @@ run 72 (release 1.4)  lut_tile     ECO, sign-off    +16.3    0        +7.0 FF   
 run 72 (release 1.4)  lut_engine   ECO, sign-off    +29.3    0        +7.6 FF    0         0      5,600.1          release.rst
 run 73, seed 2        lut_engine   GDS, timing      +23.9    0        +9.0 FF    0         0      n/a              top_seeds.rst
 run 74, seed 3        lut_engine   GDS, timing      +22.0    0        +4.8 FF    0         0      n/a              top_seeds.rst
+run 75 (release 1.5)  lut_tile     ECO, sign-off    +16.3    0        +7.0 FF    0         0      5,211.9          release.rst
+run 75 (release 1.5)  lut_engine   ECO, sign-off    +29.3    0        +7.6 FF    0         0      5,600.1          release.rst
 ====================  ===========  ===============  =======  =======  =========  ========  =====  ===============  ======================
 
 "(est)" marks the synthesis tool's own estimate with ideal clocks and no
@@ -90,7 +92,7 @@ release 1.4, each timed by sign-off's slack check on its grid ECO and runs
 69 and 70 by flat timing. Run 71 is the clean rebuild at commit 0aed87d,
 whose tile-level configurations failed on the tile's parameter override
 (design, and every check that builds the bench on the tile's netlist)
-while their timing passed, and run 72 is release 1.4. Runs 73 and 74 are seeds 2 and 3 on release 1.4's flow. Runs 63, 64 and 66 were the same command on other
+while their timing passed, and run 72 is release 1.4. Runs 73 and 74 are seeds 2 and 3 on release 1.4's flow. Run 75 is release 1.5, the clean rebuild at commit 3473e48, which built run 72's layouts byte for byte. Runs 63, 64 and 66 were the same command on other
 commits and decided nothing: 63 and 66 were stopped after their build
 phase, and 64 was cut off by a machine replacement before its checks
 ended.
